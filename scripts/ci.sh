@@ -1,0 +1,42 @@
+#!/usr/bin/env bash
+# Landing checks, each run to the end so that one failure does not hide another.
+set -uo pipefail
+cd "$(dirname "$0")/.."
+
+passed=0
+failed=0
+failures=()
+
+step() {
+  local name=$1
+  shift
+  echo "=== ${name}: $*"
+  local start=$SECONDS
+  if "$@"; then
+    passed=$((passed + 1))
+    echo "=== ${name}: passed in $((SECONDS - start)) s"
+  else
+    failed=$((failed + 1))
+    failures+=("$name")
+    echo "=== ${name}: FAILED in $((SECONDS - start)) s"
+  fi
+}
+
+# FUNCTION
+step model make model-test
+step top-function signoff run signoff/knn_top.toml --only lock,design,bench,mutants --out build/ci/knn_top
+step tile-function signoff run signoff/knn_tile.toml --only lock,design,bench --out build/ci/knn_tile
+step selector-function signoff run signoff/knn_selector.toml --only lock,design,bench --out build/ci/knn_selector
+step latency make latency
+
+# FLOW
+step tile-flow make ci-flow
+step tile-early signoff run signoff/knn_tile.toml --early build/knn_tile/3_place.odb --out build/ci/knn_tile.early
+step selector-early signoff run signoff/knn_selector.toml --early build/knn_selector/1_synth.v --out build/ci/knn_selector.early
+step top-early signoff run signoff/knn_top.toml --early build/knn_top/1_synth.v --out build/ci/knn_top.early
+
+echo "ci: ${passed} passed, ${failed} failed"
+if [ "$failed" -ne 0 ]; then
+  echo "ci: failed steps: ${failures[*]}"
+  exit 1
+fi
