@@ -1,0 +1,177 @@
+// Top-K list of one query: accept-or-drop compare, candidate sort and list rewrite.
+module knn_merge
+  import knn_pkg::*;
+(
+  input  logic                        clk,
+  input  logic                        rst,
+  input  logic                        scan_en,
+
+  // ACCEPT
+  input  logic                        land,            // one address of rows in the input registers
+  input  logic [TILES-1:0]            land_mask,       // candidate index below N
+  input  logic                        land_first,      // first step of a block
+  input  logic [TILES*DIST_WIDTH-1:0] land_distance,
+
+  // SORT AND MERGE
+  input  logic                        slot_shift,
+  input  logic                        sort_shift,
+  input  logic                        sort_clear,
+  input  logic                        sort_from_list,
+  input  logic                        list_in_valid,
+  input  logic [INDEX_WIDTH-1:0]      candidate_index,
+  input  logic                        kth_clear,
+  input  logic                        kth_capture,
+
+  // LIST MEMORY
+  input  logic                        merge_read,
+  input  logic [5:0]                  merge_read_addr,
+  input  logic                        readout_read,
+  input  logic [5:0]                  readout_read_addr,
+  input  logic                        write_enable,
+  input  logic [5:0]                  write_addr,
+  output logic                        list_valid,
+  output logic [INDEX_WIDTH-1:0]      list_index
+);
+
+  // A key is {invalid, distance with its sign bit inverted, source, index}.
+  // The sort orders keys on the bits above the index. Old list entries (source
+  // 0) always have lower indices than the candidates of a step (source 1), and
+  // candidates arrive in index order, so equal distances keep index order
+  // without comparing indices. A list entry is {valid, distance, index}.
+  localparam int KEY_WIDTH = 2 + DIST_WIDTH + INDEX_WIDTH;
+  localparam int ORDER_WIDTH = 2 + DIST_WIDTH;
+  localparam int ENTRY_WIDTH = 1 + DIST_WIDTH + INDEX_WIDTH;
+  localparam int SLOTS = TILES * COLUMNS;
+
+  logic [DIST_WIDTH-1:0] distance [TILES];
+  logic [TILES-1:0]      survive;
+  // verilator lint_off UNUSEDSIGNAL
+  logic                  accept_valid;             // kept for the latency testbench, which probes it
+  // verilator lint_on UNUSEDSIGNAL
+  logic                  slot_clk;
+  logic                  slot_survive_q [SLOTS];
+  logic [DIST_WIDTH-1:0] slot_distance_q [SLOTS];
+  logic                  kth_valid_q;
+  logic [DIST_WIDTH-1:0] kth_distance_q;
+  logic [KEY_WIDTH-1:0]  slot_key;
+  logic [KEY_WIDTH-1:0]  list_key;
+  logic [KEY_WIDTH-1:0]  sort_key_in;
+  logic [KEY_WIDTH-1:0]  sort_key_out;
+  logic [ENTRY_WIDTH-1:0] out_entry_q;
+  logic [ENTRY_WIDTH-1:0] list_entry_q;
+  logic                  read_enable;
+  logic [5:0]            read_addr;
+  // verilator lint_off UNUSEDSIGNAL
+  logic [63:0]           read_data;                // bits above the entry are written as zero
+  // verilator lint_on UNUSEDSIGNAL
+  logic [63:0]           write_data;
+
+  // ACCEPT OR DROP
+  // The K-th entry may be one merge old here, which only lets more candidates through.
+  for (genvar t = 0; t < TILES; t++) begin : g_accept
+    assign distance[t] = land_distance[t*DIST_WIDTH +: DIST_WIDTH];
+    assign survive[t] = land_mask[t] & (land_first | ~kth_valid_q | ($signed(distance[t]) < $signed(kth_distance_q)));
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      accept_valid <= 1'b0;
+    end else begin
+      accept_valid <= land;
+    end
+  end
+
+  // CANDIDATE SLOTS
+  // Each landing shifts the slots by one address, so after a step they hold its
+  // candidates in index order. The sort then shifts them out one a cycle.
+  knn_clock_gate u_slot_gate (
+    .clk       (clk),
+    .enable    (land | slot_shift),
+    .scan_en   (scan_en),
+    .gated_clk (slot_clk)
+  );
+
+  always_ff @(posedge slot_clk) begin
+    if (land) begin
+      for (int i = 0; i < SLOTS - TILES; i++) begin
+        slot_survive_q[i] <= slot_survive_q[i+TILES];
+        slot_distance_q[i] <= slot_distance_q[i+TILES];
+      end
+      for (int t = 0; t < TILES; t++) begin
+        slot_survive_q[SLOTS-TILES+t] <= survive[t];
+        slot_distance_q[SLOTS-TILES+t] <= distance[t];
+      end
+    end else begin
+      for (int i = 0; i < SLOTS - 1; i++) begin
+        slot_survive_q[i] <= slot_survive_q[i+1];
+        slot_distance_q[i] <= slot_distance_q[i+1];
+      end
+    end
+  end
+
+  // SORT AND MERGE
+  // Candidates past 1,023 wrap in candidate_index, but they never survive.
+  assign slot_key = slot_survive_q[0] ? {1'b0, ~slot_distance_q[0][DIST_WIDTH-1], slot_distance_q[0][DIST_WIDTH-2:0], 1'b1, candidate_index} : '1;
+  assign list_key = (list_in_valid & list_entry_q[ENTRY_WIDTH-1]) ? {1'b0, ~list_entry_q[ENTRY_WIDTH-2], list_entry_q[ENTRY_WIDTH-3:INDEX_WIDTH], 1'b0, list_entry_q[INDEX_WIDTH-1:0]} : '1;
+  assign sort_key_in = sort_from_list ? list_key : slot_key;
+
+  knn_sort #(
+    .DEPTH       (SLOTS),
+    .WIDTH       (KEY_WIDTH),
+    .ORDER_WIDTH (ORDER_WIDTH)
+  ) u_sort (
+    .clk     (clk),
+    .shift   (sort_shift),
+    .clear   (sort_clear),
+    .key_in  (sort_key_in),
+    .key_out (sort_key_out)
+  );
+
+  always_ff @(posedge clk) begin
+    out_entry_q <= {~sort_key_out[KEY_WIDTH-1], ~sort_key_out[KEY_WIDTH-2], sort_key_out[KEY_WIDTH-3:INDEX_WIDTH+1], sort_key_out[INDEX_WIDTH-1:0]};
+  end
+
+  // K-TH ENTRY
+  always_ff @(posedge clk) begin
+    if (rst || kth_clear) begin
+      kth_valid_q <= 1'b0;
+    end else if (kth_capture) begin
+      kth_valid_q <= out_entry_q[ENTRY_WIDTH-1];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (kth_capture) begin
+      kth_distance_q <= out_entry_q[ENTRY_WIDTH-2:INDEX_WIDTH];
+    end
+  end
+
+  // LIST MEMORY
+  // Merge reads win the read port. The read-out only asks when merge_read is low.
+  assign read_enable = merge_read | readout_read;
+  assign read_addr = merge_read ? merge_read_addr : readout_read_addr;
+  assign write_data = {{(64 - ENTRY_WIDTH){1'b0}}, out_entry_q};
+
+  knn_sram_64x64_2p u_list (
+    .clk          (clk),
+    .read_enable  (read_enable),
+    .read_addr    (read_addr),
+    .read_data    (read_data),
+    .write_enable (write_enable),
+    .write_addr   (write_addr),
+    .write_data   (write_data)
+  );
+
+  always_ff @(posedge clk) begin
+    list_entry_q <= read_data[ENTRY_WIDTH-1:0];
+  end
+
+  assign list_valid = list_entry_q[ENTRY_WIDTH-1];
+  assign list_index = list_entry_q[INDEX_WIDTH-1:0];
+
+  // CHECKS
+  a_read_collision: assert property (@(posedge clk) rst || !(merge_read && readout_read));
+
+  a_slot_use: assert property (@(posedge clk) rst || !(land && slot_shift));
+
+endmodule

@@ -1,0 +1,175 @@
+// Step sequencer shared by the merge units: candidate sort, list rewrite and list halves.
+module knn_sel_control
+  import knn_pkg::*;
+(
+  input  logic                   clk,
+  input  logic                   rst,
+
+  // PENDING STEP
+  input  logic                   step_pending,
+  input  logic [7:0]             step_base,
+  input  logic                   step_first,
+  input  logic                   step_last,
+  input  logic [K_WIDTH-1:0]     step_k,
+  output logic                   step_take,
+  output logic                   slot_release,
+
+  // MERGE UNITS
+  output logic                   slot_shift,
+  output logic                   sort_shift,
+  output logic                   sort_clear,
+  output logic                   sort_from_list,
+  output logic                   list_in_valid,
+  output logic [INDEX_WIDTH-1:0] candidate_index,
+  output logic                   kth_clear,
+  output logic                   kth_capture,
+  output logic                   merge_read,
+  output logic [5:0]             merge_read_addr,
+  output logic                   write_enable,
+  output logic [5:0]             write_addr,
+
+  // READ-OUT
+  output logic                   list_ready,
+  output logic                   read_half,
+  input  logic                   list_release
+);
+
+  // A step runs SLOTS sort cycles and then K merge cycles. The old list is read
+  // from two cycles before the first merge cycle, and each merged entry is
+  // written one cycle after it leaves the sort buffer.
+  localparam int SLOTS = TILES * COLUMNS;
+  localparam int COUNT_BITS = 6;
+  localparam logic [COUNT_BITS-1:0] SORT_LAST = COUNT_BITS'(SLOTS - 1);
+  localparam logic [COUNT_BITS-1:0] READ_START = COUNT_BITS'(SLOTS - 2);
+  localparam logic [COUNT_BITS-1:0] MERGE_START = COUNT_BITS'(SLOTS);
+
+  logic                  busy_q;
+  logic [COUNT_BITS-1:0] count_q;
+  logic                  active_first_q;
+  logic                  active_last_q;
+  logic [K_WIDTH-1:0]    active_k_q;
+  logic [7:0]            active_base_q;
+  logic                  list_half_q;              // half that holds or receives the newest list
+  logic [COUNT_BITS-1:0] step_end_count;
+  logic                  step_end;
+  logic                  start;
+  logic [COUNT_BITS-1:0] read_position;
+  logic [4:0]            write_position;
+  logic                  write_enable_q;
+  logic [5:0]            write_addr_q;
+  logic                  kth_capture_q;
+  logic                  final_q;                  // last write of a block's final list
+  logic                  final_half_q;
+  logic [1:0]            unread_q;                 // half holds a final list not yet read out
+  logic                  read_half_q;              // oldest unread final list
+
+  // STEP START AND COUNT
+  assign step_end_count = COUNT_BITS'(SLOTS) + COUNT_BITS'(active_k_q) - COUNT_BITS'(1);
+  assign step_end = busy_q && count_q == step_end_count;
+  assign start = step_pending && (!busy_q || step_end) && !unread_q[~list_half_q];
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      busy_q <= 1'b0;
+      count_q <= '0;
+      list_half_q <= 1'b0;
+    end else if (start) begin
+      busy_q <= 1'b1;
+      count_q <= '0;
+      list_half_q <= ~list_half_q;
+    end else if (step_end) begin
+      busy_q <= 1'b0;
+    end else if (busy_q) begin
+      count_q <= count_q + COUNT_BITS'(1);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (start) begin
+      active_first_q <= step_first;
+      active_last_q <= step_last;
+      active_k_q <= step_k;
+      active_base_q <= step_base;
+    end
+  end
+
+  assign step_take = start;
+  assign slot_release = busy_q && count_q == SORT_LAST;
+
+  // SORT CONTROLS
+  // The sort buffer is cleared while idle and in the last merge cycle, so that
+  // each step starts from all-zero keys, which the candidates push out.
+  assign slot_shift = busy_q && count_q < MERGE_START;
+  assign sort_shift = busy_q;
+  assign sort_clear = !busy_q || step_end;
+  assign sort_from_list = count_q >= MERGE_START;
+  assign list_in_valid = !active_first_q;
+  assign candidate_index = {active_base_q, 2'b00} + INDEX_WIDTH'(count_q);
+  assign kth_clear = busy_q && count_q == '0 && active_first_q;
+
+  // OLD LIST READ
+  // A block's first merge starts from an empty list and reads nothing.
+  assign read_position = count_q - READ_START;
+  assign merge_read = busy_q && !active_first_q && count_q >= READ_START && read_position < COUNT_BITS'(active_k_q);
+  assign merge_read_addr = {~list_half_q, read_position[4:0]};
+
+  // NEW LIST WRITE
+  assign write_position = 5'(count_q - MERGE_START);
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      write_enable_q <= 1'b0;
+      kth_capture_q <= 1'b0;
+      final_q <= 1'b0;
+    end else begin
+      write_enable_q <= busy_q && count_q >= MERGE_START;
+      kth_capture_q <= step_end;
+      final_q <= step_end && active_last_q;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    write_addr_q <= {list_half_q, write_position};
+    final_half_q <= list_half_q;
+  end
+
+  assign write_enable = write_enable_q;
+  assign write_addr = write_addr_q;
+  assign kth_capture = kth_capture_q;
+
+  // FINAL LISTS
+  // Both halves can hold an unread final list, one of each of two blocks.
+  // read_half_q points at the older one, which the read-out takes first.
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      unread_q <= 2'b00;
+      read_half_q <= 1'b0;
+    end else begin
+      for (int h = 0; h < 2; h++) begin
+        if (final_q && final_half_q == h[0]) begin
+          unread_q[h] <= 1'b1;
+        end else if (list_release && read_half_q == h[0]) begin
+          unread_q[h] <= 1'b0;
+        end
+      end
+      if (list_release) begin
+        read_half_q <= ~read_half_q;
+      end else if (final_q && unread_q == 2'b00) begin
+        read_half_q <= final_half_q;
+      end
+    end
+  end
+
+  assign list_ready = unread_q[read_half_q];
+  assign read_half = read_half_q;
+
+  // CHECKS
+  a_write_unread: assert property (@(posedge clk) rst || !write_enable_q || !unread_q[write_addr_q[5]]);
+
+  a_final_unread: assert property (@(posedge clk) rst || !final_q || !unread_q[final_half_q]);
+
+  a_release_unread: assert property (@(posedge clk) rst || !list_release || unread_q[read_half_q]);
+
+  a_step_k: assert property (@(posedge clk) rst || !start || (step_k != '0 && step_k <= K_WIDTH'(MAX_K)));
+
+endmodule
