@@ -16,8 +16,8 @@ module knn_merge
   input  logic                        slot_shift,
   input  logic                        sort_shift,
   input  logic                        sort_clear,
-  input  logic                        sort_from_list,
-  input  logic                        list_in_valid,
+  input  logic                        sort_from_list_next,
+  input  logic                        list_in_valid_next,
   input  logic [INDEX_WIDTH-1:0]      candidate_index,
   input  logic                        kth_clear,
   input  logic                        kth_capture,
@@ -59,6 +59,8 @@ module knn_merge
   logic [KEY_WIDTH-1:0]  sort_key_out;
   logic [ENTRY_WIDTH-1:0] out_entry_q;
   logic [ENTRY_WIDTH-1:0] list_entry_q;
+  logic                  sort_from_list;
+  logic                  list_in_valid;
   logic                  read_enable;
   logic [5:0]            read_addr;
   // verilator lint_off UNUSEDSIGNAL
@@ -110,6 +112,19 @@ module knn_merge
   end
 
   // SORT AND MERGE
+  // Local copies of the shared selects, to keep their fan-out off the sort path.
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      sort_from_list <= 1'b0;
+    end else begin
+      sort_from_list <= sort_from_list_next;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    list_in_valid <= list_in_valid_next;
+  end
+
   // Candidates past 1,023 wrap in candidate_index, but they never survive.
   assign slot_key = slot_survive_q[0] ? {1'b0, ~slot_distance_q[0][DIST_WIDTH-1], slot_distance_q[0][DIST_WIDTH-2:0], 1'b1, candidate_index} : '1;
   assign list_key = (list_in_valid & list_entry_q[ENTRY_WIDTH-1]) ? {1'b0, ~list_entry_q[ENTRY_WIDTH-2], list_entry_q[ENTRY_WIDTH-3:INDEX_WIDTH], 1'b0, list_entry_q[INDEX_WIDTH-1:0]} : '1;

@@ -18,8 +18,8 @@ module knn_sel_control
   output logic                   slot_shift,
   output logic                   sort_shift,
   output logic                   sort_clear,
-  output logic                   sort_from_list,
-  output logic                   list_in_valid,
+  output logic                   sort_from_list_next,     // sort_from_list of the next cycle
+  output logic                   list_in_valid_next,      // list_in_valid of the next cycle
   output logic [INDEX_WIDTH-1:0] candidate_index,
   output logic                   kth_clear,
   output logic                   kth_capture,
@@ -102,8 +102,19 @@ module knn_sel_control
   assign slot_shift = busy_q && count_q < MERGE_START;
   assign sort_shift = busy_q;
   assign sort_clear = !busy_q || step_end;
-  assign sort_from_list = count_q >= MERGE_START;
-  assign list_in_valid = !active_first_q;
+  // The two selects below drive every key bit of all eight units, so each unit
+  // registers its own copy of them. These are their values for the next cycle.
+  always_comb begin
+    if (start) begin
+      sort_from_list_next = 1'b0;
+    end else if (busy_q && !step_end) begin
+      sort_from_list_next = (count_q + COUNT_BITS'(1)) >= MERGE_START;
+    end else begin
+      sort_from_list_next = count_q >= MERGE_START;
+    end
+  end
+
+  assign list_in_valid_next = start ? !step_first : !active_first_q;
   assign candidate_index = {active_base_q, 2'b00} + INDEX_WIDTH'(count_q);
   assign kth_clear = busy_q && count_q == '0 && active_first_q;
 

@@ -216,8 +216,8 @@ module knn_selector
   logic                   slot_shift;
   logic                   sort_shift;
   logic                   sort_clear;
-  logic                   sort_from_list;
-  logic                   list_in_valid;
+  logic                   sort_from_list_next;
+  logic                   list_in_valid_next;
   logic [INDEX_WIDTH-1:0] candidate_index;
   logic                   kth_clear;
   logic                   kth_capture;
@@ -242,8 +242,8 @@ module knn_selector
     .slot_shift      (slot_shift),
     .sort_shift      (sort_shift),
     .sort_clear      (sort_clear),
-    .sort_from_list  (sort_from_list),
-    .list_in_valid   (list_in_valid),
+    .sort_from_list_next (sort_from_list_next),
+    .list_in_valid_next (list_in_valid_next),
     .candidate_index (candidate_index),
     .kth_clear       (kth_clear),
     .kth_capture     (kth_capture),
@@ -280,8 +280,8 @@ module knn_selector
       .slot_shift        (slot_shift),
       .sort_shift        (sort_shift),
       .sort_clear        (sort_clear),
-      .sort_from_list    (sort_from_list),
-      .list_in_valid     (list_in_valid),
+      .sort_from_list_next (sort_from_list_next),
+      .list_in_valid_next (list_in_valid_next),
       .candidate_index   (candidate_index),
       .kth_clear         (kth_clear),
       .kth_capture       (kth_capture),
