@@ -168,8 +168,9 @@ same cycle as their word.
   commands in a preamble of READ_LEAD cycles with no word.
 * A block pass may start only when the rows that it will overwrite have been
   drained: the block passes issued minus the ``seq_drained`` pulses received
-  must be below the block's pass count. The decision is taken READ_LEAD cycles
-  ahead.
+  must be below the block's pass count. This count is exact because every
+  block in flight has the same N, since a CONFIG or LOAD waits for all of them.
+  The decision is taken READ_LEAD cycles ahead.
 * ``seq_ready`` pulses once for each block pass, READY_DELAY cycles after the
   last word of that pass left the bank.
 * A block descriptor goes to the selector ahead of the block's first
@@ -245,8 +246,10 @@ A read command in the tile's input register in cycle n reads its SRAM at the end
 of cycle n, and the word is in the column's staging register from cycle n+2.
 With the sequencer's timing, staging holds segment k's word for every column
 from 4 cycles before the segment's first word is in the input register until one
-cycle after. The array takes byte (dim mod 16) of the column's current word,
-forced to zero when ``bcast_ctrl_pad`` is set. Load writes and candidate reads
+cycle after. Each column copies staging into its current-word register while
+a segment's first word is in the input register, since a segment uses its word
+for up to 16 cycles. The array takes byte (dim mod 16) of the column's current
+word, forced to zero when ``bcast_ctrl_pad`` is set. Load writes and candidate reads
 never meet: loads are held until every block has left and a sweep waits for the
 load bus.
 
@@ -285,8 +288,11 @@ The three 256x64 SRAMs hold row a at address a, bits [64j+63:64j] of the row in
 SRAM j. A request in the tile's input register reads all three at once and the
 row leaves from the output register two cycles later. Reads have priority over
 row writes. A write waits in a buffer of three rows. The selector sends a tile
-at most one request every second cycle, so a write waits at most one cycle and
-the buffer never overflows. An assertion in the tile checks it.
+at most one request every second cycle, so every other cycle is free for a
+write. A pass pushes its COLUMNS rows in consecutive cycles, so a row can wait
+two cycles at COLUMNS = 2 and the buffer never holds more than two rows.
+Assertions in the tile check for overflow and for requests in consecutive
+cycles.
 
 Feedthroughs
 ~~~~~~~~~~~~
@@ -327,8 +333,11 @@ COLUMNS x p + c for every column from every tile. Each tile gets at most one
 request every second cycle. Requests to ``u_tile0`` and ``u_tile3`` go two
 cycles ahead of those to ``u_tile1`` and ``u_tile2`` for the same address, so
 that the four rows of one address land in the selector's input registers in
-the same cycle. ``seq_drained`` pulses when a step's last rows have landed. The
-next step's fetch may overlap the current step's merge.
+the same cycle. An address that holds no point below N is not requested and
+counts as landed with no candidate. ``seq_drained`` pulses when a step's last
+rows have landed. The next step's fetch may overlap the current step's merge.
+The last step of a block is found from N, so ``seq_block_passes`` serves as a
+check only.
 
 Merge units (``knn_merge``)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -339,15 +348,23 @@ rows land, every candidate is compared with the unit's current K-th entry, held
 in a register, and the result is registered: a candidate survives if its index
 is below N and either the list holds fewer than K entries or its distance is
 below the K-th's. Indices grow from step to step, so an equal distance never
-displaces an entry. Survivors are sorted by distance and index in a small
-buffer and merged with the sorted list into a new list of at most K entries.
+displaces an entry. The K-th register may be one merge old, which only lets
+more candidates through to the merge.
+
+The sort is an insertion buffer of 4 x COLUMNS keys that takes one key and
+gives out its smallest key each cycle. A step first shifts its candidates in,
+4 x COLUMNS cycles, and then streams the old list through it, K cycles, writing
+the smallest key each cycle to the other list half. Equal keys leave in arrival
+order, and old entries arrive before the step's candidates, which have higher
+indices, so ties go to the lower index without an index compare. All eight
+units run this schedule in lockstep.
 
 Each unit's ``knn_sram_64x64_2p`` holds two lists of 32 entries, half h at
 addresses 32h to 32h+31. An entry is {distance[23:0], index[9:0]} in the low 34
 bits. A merge reads the current list from one half and writes the new list to
-the other. A step merges at most once, and the worst step is about 45 cycles
-(fetch 8, compare 1, sort 3, rewrite 32 and read latency) against a pass of 64
-cycles at D = 64.
+the other. A step merges at most once. With the next fetch overlapped, a step
+completes every 4 x COLUMNS + K cycles, 40 at COLUMNS = 2 and K = 32, against a
+pass of 64 cycles at D = 64. At D of 32 and below the selector sets the pace.
 
 At a block's end each unit's final list stays in its half until it has been
 read out. Each half carries a flag for an unread final list, and every merge,
