@@ -51,7 +51,9 @@
       "tb/knn_tb.sv"
     ],
     "inc": [],
-    "data": [],
+    "data": [
+      "tests/cases"
+    ],
     "seconds": 40,
     "plusargs": [
       "+test=workload",
@@ -67,7 +69,8 @@
       "+test=held_blocks",
       "+test=split_load"
     ],
-    "instance": "dut.u_selector"
+    "instance": "dut.u_selector",
+    "timescale": "1ns/1ps"
   },
   "spec": "doc/specification.rst",
   "model": "model/knn_model.py",

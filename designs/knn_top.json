@@ -48,7 +48,9 @@
       "tb/knn_tb.sv"
     ],
     "inc": [],
-    "data": [],
+    "data": [
+      "tests/cases"
+    ],
     "seconds": 40,
     "plusargs": [
       "+test=workload",
@@ -63,7 +65,8 @@
       "+test=config_after_load",
       "+test=held_blocks",
       "+test=split_load"
-    ]
+    ],
+    "timescale": "1ns/1ps"
   },
   "spec": "doc/specification.rst",
   "model": "model/knn_model.py",

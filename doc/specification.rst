@@ -134,8 +134,9 @@ the ``rst_n`` pin. It applies the packet rules of the interface document.
 * A legal CONFIG or LOAD header sets the stale flag that asks the sequencer for
   a norm sweep.
 * A LOAD data beat becomes two load-bus words over two cycles. Each point's four
-  words go to tile i mod 4, address i div 4, words 0 to 3 in order, with
-  dimensions D and above written as zero.
+  words go to tile i mod 4, address i div 4, words 0 to 3 in order. Points
+  are stored whole, so that a later CONFIG that raises D finds the loaded
+  features, and the tiles mask dimensions D and above in every pass.
 * A QUERY header is taken only while a bank half is free. Each data beat becomes
   four bank words over four cycles, with dimensions D and above written as
   zero. The half is handed to the sequencer when the 16th data beat carries
