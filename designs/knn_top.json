@@ -71,6 +71,8 @@
   "spec": "doc/specification.rst",
   "model": "model/knn_model.py",
   "macros": [
+    "knn_tile",
+    "knn_selector",
     "fakeram_256x128",
     "fakeram_256x64",
     "fakeram7_256x32",
