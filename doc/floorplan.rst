@@ -1,0 +1,160 @@
+Floorplan
+=========
+
+The engine is a top of about 511 x 238 um whose long south edge abuts the
+fabric router. A strip 37.8 um deep along that edge holds the top's own logic
+and the query bank. North of it the five partitions stand in one row, all with
+the same height of 196.02 um::
+
+    u_tile0 (R0) | u_tile1 (R0) | u_selector (R0) | u_tile2 (MY) | u_tile3 (MY)
+
+Tiles are drawn as ``u_tile0`` sees them, with the inner edge (the fetch port)
+to the east. Mirroring ``u_tile2`` and ``u_tile3`` turns their inner edges to
+the west, so every tile faces the selector.
+
+Outlines
+--------
+
+Each partition's core is sized from its own synthesized area, so that standard
+cells and macros fill the planned share of the core at the floorplan, before
+scan, taps and repair. The height is fixed at 722 rows (194.94 um) so that the
+partitions line up in the top's row, and only the width follows the area. The
+core is rounded up to whole sites and the die adds 0.54 um on every side.
+
+============  ===========  ===========  ============  ====================  ====================
+level         cells        macros       planned       core                  die
+============  ===========  ===========  ============  ====================  ====================
+tile          2,319 um2    8,076 um2    54%           98.77 x 194.94 um     99.85 x 196.02 um
+selector      4,163 um2    1,873 um2    52%           59.56 x 194.94 um     60.64 x 196.02 um
+============  ===========  ===========  ============  ====================  ====================
+
+For the tile the core width is (2,319 + 8,076) / (0.54 x 194.94) = 98.75 um,
+rounded up to 98.77 um. For the selector it is (4,163 + 1,873) / (0.52 x 194.94)
+= 59.55 um, rounded up to 59.56 um. These figures come from the first
+synthesis of the full RTL, and the floorplan stage recomputes them from each new
+netlist and writes them to its area report. The selector's cells came out at
+4,163 um2 against the 2,600 um2 that the specification estimated, so the
+selector is about 16 um wider than planned.
+
+The top is as wide as its row: 5.4 um at each end, four tiles, the selector and
+four channels of 9.72 um, rounded to whole sites and with 0.54 um of margin,
+which gives 510.79 um. Its height is the strip (37.8 um), a partition
+(196.02 um) and 4.32 um to the north edge, 238.14 um in all.
+
+Tile
+----
+
+The four candidate SRAMs (256x128) stand in two columns of two along the north
+edge. Their pins face the array channel between the columns, and since the pins
+of every SRAM are on the west edge of its LEF, the west column is mirrored (MY).
+The three distance SRAMs (256x64) and the norm SRAM (256x32) form a third column
+at the east edge. Their pins face west, into a second channel that holds the
+distance unit, the row store and the fetch registers. Of the width left between
+the columns, 60% goes to the array channel and 40% to the second channel.
+
+A strip of 2.7 um at each side edge is kept free of macros. It is too narrow for
+rows and lets the side pins climb to M6 over the outer columns. The south 27 um
+of the tile has full rows for the load and broadcast input registers.
+
+Selector
+--------
+
+The eight list register files (64x64) stand in two columns of four along the
+north edge, pins facing the merge logic between the columns, the west column
+mirrored. The fetch, read-out and egress logic fill the south 83 um, next to the
+row-bus entries and the south pins.
+
+Top
+---
+
+The tiles, the selector and the mirrored tiles are placed left to right with
+channels of 9.72 um. Their origins are on the 0.048 um grid of the M4 and M5
+tracks. The query bank (128x64, 33.6 um tall) stands upright in the strip under
+the east end of ``u_tile1``, its pins facing west towards ingress and the
+sequencer.
+
+Keep-outs and taps
+------------------
+
+Every macro, and at the top every partition, has a keep-out ring of 2.16 um:
+the rows are cut back by that much and a placement blockage covers the ring, so
+that no cell blocks a macro pin even before legalization. Taps and end caps are
+``TAPCELL_ASAP7_75t_L`` at 25 um, below the kit's limit of 30 um, and every row
+beside a macro ends in an end cap.
+
+Pins
+----
+
+Pins are placed by script on tracks, on M4 at the side edges and on M5 at the
+south edge.
+
+* Tile south edge: clock, reset, scan, load bus and broadcast, under the array
+  channel, with the clock between the load and broadcast groups.
+* Tile inner edge: the own fetch (``req_*``, ``row_*``) from 58 um upwards and
+  the feedthroughs that leave towards the selector (``ft_req_in_*``,
+  ``ft_row_out_*``) from 102 um upwards, one pin every 0.144 um.
+* Tile outer edge: the feedthroughs towards the far tile (``ft_req_out_*``,
+  ``ft_row_in_*``) from 58 um upwards.
+* Selector west and east edges: ``req<t>``/``row<t>`` of the near tile from
+  58 um and of the far tile from 102 um upwards, tiles 0 and 1 on the west
+  edge and tiles 2 and 3 on the east edge.
+* Selector south edge: sequencer ports west of the clock and egress east of it.
+
+Each bus is listed from bit 0 upwards at the same heights on both sides of a
+channel, so the buses between neighbours run straight across. The outer
+feedthroughs of a near tile meet the own fetch pins of its far tile, and the
+inner feedthroughs of a near tile meet the far tile's pins on the selector.
+
+The top's pins are all on the south edge, in the fabric router's order: scan at
+both ends, ingress on the west half, clock and reset at the centre, and egress
+east of the centre under the selector. The table below is generated from the
+list that the pin script reads (``make pin-table``).
+
+.. pin order begin
+
+===========  ======  ========  =======  ==============================================================================================================
+group        anchor  offset    pitch    pins, west to east
+===========  ======  ========  =======  ==============================================================================================================
+scan_west    west    2 um      0.24 um  ``scan_en`` ``scan_in[0:3]`` ``scan_out[0:3]`` ``scan_in[8]`` ``scan_out[8]`` ``scan_in[10]`` ``scan_out[10]``
+ingress      centre  -104 um   0.24 um  ``in_valid`` ``in_ready`` ``in_last`` ``in_data[0:255]``
+clock_reset  centre  -0.48 um  0.96 um  ``clk`` ``rst_n``
+egress       centre  4 um      0.24 um  ``out_valid`` ``out_ready`` ``out_last`` ``out_data[0:127]``
+scan_east    east    2 um      0.24 um  ``scan_in[4:7]`` ``scan_out[4:7]`` ``scan_in[9]`` ``scan_out[9]`` ``scan_in[11]`` ``scan_out[11]``
+===========  ======  ========  =======  ==============================================================================================================
+
+.. pin order end
+
+Power grid
+----------
+
+The partitions use M1 and M2 rails along the rows, M5 straps (0.12 um, 5.4 um
+pitch) and M6 straps (0.288 um, 5.4 um pitch). The M5 straps run on over every
+SRAM and drop onto its M4 supply bars. The M6 straps are the partitions' supply
+pins.
+
+The top has the same grid in the strip and the channels, M7 straps (0.544 um,
+10.8 um pitch) that drop onto the partitions' M6, and M8 and M9 straps (1.6 um,
+25 um pitch, so each rail repeats every 50 um) that carry the supply from the
+bumps. Vias from M6 to M7 use a cut pitch of 0.078 um and those from M8 to M9
+one of 0.114 um, because the tool's default via arrays break the spacing rules
+there.
+
+Routing layers
+--------------
+
+Partitions route signals on M2 to M6, with clocks from M4. The top routes on M2
+to M7. The flow reads the top layer of each level from that level's settings,
+and the floorplan check holds it there.
+
+Floorplan check
+---------------
+
+``scripts/check_floorplan.py`` holds a placed database and the flow's settings
+to this plan. It checks the utilization at the floorplan (within one point of
+the planned share), the keep-outs, the pin edges, the macro orientation (every
+macro upright, with at least 8 um of logic in front of its pins), the pin and
+routing layers, the scan chains (two per partition, every scan flop on a chain)
+and, at the top, the depth of the strip and the channel widths. CI runs it on
+the tile after global placement (``make ci-flow``). ``make
+check-floorplan-fails`` runs it on a tile with one SRAM turned away from the
+logic and one chain cut, and passes only if the check fails.

@@ -1,0 +1,91 @@
+Verification
+============
+
+The engine is verified at its ports by one self-checking bench,
+``tb/knn_tb.sv``, written from the interface document and not from the RTL. It
+tests the partitions where they stand. Its reference is its own SystemVerilog
+code, and the Python model in ``model/`` is a second, separate reading of the
+interface: the bench also checks two case files that the model wrote. A second
+bench, ``tb/knn_latency_tb.sv``, measures the internal latencies that the
+specification bounds.
+
+Bench runs
+----------
+
+Each run is selected by ``+test=NAME`` and ends with ``BENCH PASS`` only if every
+egress beat matched the reference and no protocol check fired. The protocol
+checks hold in every run: ``out_valid`` stays high with stable data until the
+beat is taken, no beat is exchanged during reset, ``in_ready`` rises within 16
+edges of the release and ``out_valid`` stays low until then.
+
+======================  ==============================================================
+run                     what it drives
+======================  ==============================================================
+``workload``            N 1,024, K 32, D 64 at the reset values, four blocks back to
+                        back; prints ``FIGURE block_cycles`` and gives the activity
+                        for power
+``falling``             distances that fall with the point index, so every step
+                        merges; fails above 8,192 cycles a block
+``q_q_cfg_load_q``      Q, Q, CONFIG, LOAD, Q back to back
+``second_cloud``        a cloud of N 9, then a cloud of N 1,024 over it
+``random_ready``        ``out_ready`` random every cycle, gaps on ``in_valid``, 21
+                        blocks over 8 configurations
+``malformed``           every row of the interface's error table, unknown types and a
+                        query right after reset
+``d8_held``             D 8, ``out_ready`` held low for a whole block
+``reset_mid``           six resets in loading, passes, sweep, read-out and inside a
+                        packet, one-edge pulses among them, each followed by a beat
+                        at the first ready edge
+``ties_extremes``       duplicate points and features of -128 and 127
+``config_after_load``   D lowered and raised, and N raised, after a load
+``held_blocks``         N, K and D of 8, three blocks behind a low ``out_ready``
+``split_load``          a cloud in two LOAD packets, then a CONFIG and queries
+======================  ==============================================================
+
+All twelve runs take about 3.5 s together after a Verilator build of about two
+minutes (``make bench``).
+
+Latency bench
+-------------
+
+``make latency`` drives a block through the engine and probes the stations by
+name. It fails if the broadcast latencies differ between tiles or exceed 6
+cycles, if a fetch latency exceeds 8 cycles, or if the accept-or-drop compare
+takes other than one cycle.
+
+Mutants
+-------
+
+``signoff run signoff/knn_top.toml --only mutants`` passes in CI. A survivor
+that no test at the ports can reach is listed here with the reason, and the
+list is renewed when the draw changes.
+
+==========================================================  ==========================================
+survivor                                                    why no port-level test sees it
+==========================================================  ==========================================
+clock inverted at the CLK pin of a staging clock gate       the staging register then loads half a
+in a tile                                                   cycle early, while the SRAM output that
+                                                            it takes is already stable; only timing
+                                                            changes, which a zero-delay simulation
+                                                            cannot show
+constant bit inverted in ``state == PARSE_HOLD`` for        the configuration is then applied one
+``config_apply`` in ingress                                 cycle later, from the held header, and
+                                                            again until the next header, with the
+                                                            same values and while no block is in
+                                                            flight
+``stage_valid`` stuck at 1 as the accumulate enable of      the PE also accumulates between passes,
+one PE                                                      but the next pass's first word restarts
+                                                            the sum and the hand-over happens at the
+                                                            last word
+==========================================================  ==========================================
+
+Known weaknesses
+----------------
+
+* The RTL's assertions are gated by each level's registered reset. From a
+  random start they can fire at the first edge, before the pin reset has
+  reached that register. The bench therefore runs the RTL from a start of
+  zeros with assertions on, and the sign-off command's gate-level runs from
+  random starts carry no assertions.
+* The scan chains are not yet shifted in simulation, and the four-state reset
+  simulation is not written yet.

@@ -1,0 +1,52 @@
+set platform $::env(PLATFORM_DIR)
+set level $::env(LEVEL)
+set root $::env(ROOT)
+set_thread_count $::env(THREADS)
+suppress_message STA 1212
+
+# The RVT FF views miss some XOR arcs of the SS views, and each SRAM view is read once for both corners.
+suppress_message STA 1111
+suppress_message STA 1140
+
+# TIMING VIEWS
+# From the clock tree on, setup and hold are repaired at SS and FF in one session. The SRAM views are typical only
+# and serve both corners.
+define_corners slow fast
+foreach {corner prefix} {slow ss fast ff} {
+  foreach lib [lsort [glob $::env(LIB_DIR)/${prefix}_*.lib]] {
+    read_liberty -corner $corner $lib
+  }
+  foreach macro $::env(MACROS) {
+    read_liberty -corner $corner $platform/lib/NLDM/$macro.lib
+  }
+}
+
+# CHECKPOINT
+read_db $::env(INPUT)
+if {![info exists ::MODE]} {
+  set ::MODE func
+}
+read_sdc $root/constraints/$level.sdc
+source $platform/setRC.tcl
+
+# The kit gives M8 and M9 no resistance, which stops grid analysis. Values from the extraction rules.
+set_layer_rc -layer M8 -resistance 8.4e-3 -capacitance 1.4e-1
+set_layer_rc -layer M9 -resistance 8.9e-3 -capacitance 1.4e-1
+
+set block [ord::get_db_block]
+set_routing_layers -signal M2-$::env(TOP_LAYER) -clock M4-$::env(TOP_LAYER)
+set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQx4* DFFASRHQN* DHL* DLL*}
+
+# The clock wire estimate of the platform (51 ohm/um) is well above M5, where the tree is routed.
+set_wire_rc -clock -layer M5
+
+proc write_slack {file} {
+  set report [open $file w]
+  foreach corner {slow fast} {
+    set scene [sta::find_scene $corner]
+    puts $report "${corner}_wns_ps [format %.1f [sta::time_sta_ui [sta::worst_slack_scene $scene max]]]"
+    puts $report "${corner}_tns_ps [format %.1f [sta::time_sta_ui [sta::total_negative_slack_scene_cmd $scene max]]]"
+    puts $report "${corner}_hold_ps [format %.1f [sta::time_sta_ui [sta::worst_slack_scene $scene min]]]"
+  }
+  close $report
+}

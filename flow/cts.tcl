@@ -1,0 +1,109 @@
+source $::env(FLOW_DIR)/corners.tcl
+
+# SRAM CLOCK PINS
+# The tree builder gives macros a tree of their own, which was clocked well apart from the registers. The SRAM clock
+# pins are taken off their nets for the build and joined to the nearest leaf of the register tree afterwards.
+set sram_clocks {}
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [[$iterm getMTerm] getName] in {clk rclk wclk}} {
+      lappend sram_clocks [list $iterm [$net getName]]
+      $iterm disconnect
+    }
+  }
+}
+
+# CLOCK TREE
+clock_tree_synthesis \
+  -buf_list BUFx12_ASAP7_75t_L \
+  -sink_clustering_enable \
+  -repair_clock_nets
+detailed_placement
+
+proc tree_leaves {net} {
+  set leaves {}
+  set pending [list $net]
+  while {[llength $pending]} {
+    set net [lindex $pending 0]
+    set pending [lrange $pending 1 end]
+    set sinks 0
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      if {[string match clkbuf* [$inst getName]]} {
+        foreach output [$inst getITerms] {
+          if {[$output isOutputSignal]} {
+            lappend pending [$output getNet]
+          }
+        }
+      } elseif {![string match clkload* [$inst getName]]} {
+        incr sinks
+      }
+    }
+    if {$sinks} {
+      lappend leaves $net
+    }
+  }
+  return $leaves
+}
+
+proc distance {iterm net} {
+  lassign [[$iterm getInst] getLocation] x y
+  set driver [[$net getFirstOutput] getInst]
+  lassign [$driver getLocation] leaf_x leaf_y
+  return [expr {abs($x - $leaf_x) + abs($y - $leaf_y)}]
+}
+
+foreach entry $sram_clocks {
+  lassign $entry iterm net_name
+  set nearest ""
+  foreach leaf [tree_leaves [$block findNet $net_name]] {
+    if {$nearest eq "" || [distance $iterm $leaf] < [distance $iterm $nearest]} {
+      set nearest $leaf
+    }
+  }
+  $iterm connect $nearest
+  puts "[[$iterm getInst] getName]/[[$iterm getMTerm] getName] on [$nearest getName]"
+}
+
+# PORT BUDGETS
+# The SDC measures its port delays from the mean clock arrival once the tree is built.
+estimate_parasitics -placement
+set ::clock_tree_built 1
+read_sdc $root/constraints/$level.sdc
+report_clock_skew
+write_slack 6_1_cts_before_repair.timing
+
+# TIMING REPAIR
+repair_timing -setup_margin 10 -hold_margin 10 -verbose
+detailed_placement
+
+# SHIFT MODE HOLD
+# Scan paths are only timed with the enable free. The shift constraints are read for one hold repair, and the
+# functional ones again after it.
+unset_case_analysis [get_ports scan_en]
+set ::MODE shift
+read_sdc $root/constraints/$level.sdc
+estimate_parasitics -placement
+repair_timing -hold -hold_margin 10 -verbose
+detailed_placement
+set ::MODE func
+read_sdc $root/constraints/$level.sdc
+check_placement -verbose
+
+# REPORTS
+estimate_parasitics -placement
+write_slack 6_1_cts.timing
+report_clock_skew
+report_checks -path_delay max -group_path_count 5 -format full_clock_expanded -fields {slew cap fanout} > 6_1_cts.paths
+report_checks -path_delay min -group_path_count 5 -format full_clock_expanded >> 6_1_cts.paths
+report_check_types -max_slew -max_capacitance -max_fanout -violators >> 6_1_cts.paths
+report_design_area
+
+write_db $::env(OUTPUT)

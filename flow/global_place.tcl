@@ -1,0 +1,26 @@
+source $::env(FLOW_DIR)/platform.tcl
+load_checkpoint
+set block [ord::get_db_block]
+
+# SETTINGS
+set_routing_layers -signal M2-$::env(TOP_LAYER) -clock M4-$::env(TOP_LAYER)
+set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQx4* DFFASRHQN* DHL* DLL*}
+
+# SCAN FLOPS
+source $::env(FLOW_DIR)/scan_replace.tcl
+
+# GLOBAL PLACEMENT
+global_placement -timing_driven -density 0.60 -pad_left 1 -pad_right 1
+
+# Cells that the floorplan set by hand are released for legalization.
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] eq "FIRM"} {
+    $inst setPlacementStatus PLACED
+  }
+}
+
+# SCAN CHAINS
+source $::env(FLOW_DIR)/scan_stitch.tcl
+
+report_design_area
+write_db $::env(OUTPUT)

@@ -1,0 +1,1 @@
+source $::env(FLOW_DIR)/partition_pdn.tcl

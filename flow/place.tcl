@@ -1,0 +1,33 @@
+source $::env(FLOW_DIR)/platform.tcl
+load_checkpoint
+set block [ord::get_db_block]
+
+# SETTINGS
+set_routing_layers -signal M2-$::env(TOP_LAYER) -clock M4-$::env(TOP_LAYER)
+set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQx4* DFFASRHQN* DHL* DLL*}
+
+# ELECTRICAL REPAIR
+estimate_parasitics -placement
+repair_design
+
+# LEGALIZATION
+detailed_placement
+optimize_mirroring
+check_placement -verbose
+
+# TIMING AT SS
+estimate_parasitics -placement
+set report [open 5_place.timing w]
+puts $report "wns_ps [format %.1f [sta::time_sta_ui [sta::worst_slack_cmd max]]]"
+puts $report "tns_ps [format %.1f [sta::time_sta_ui [sta::total_negative_slack_cmd max]]]"
+puts $report "hold_wns_ps [format %.1f [sta::time_sta_ui [sta::worst_slack_cmd min]]]"
+close $report
+report_checks -path_delay max -group_path_count 5 -format full_clock_expanded -fields {slew cap fanout} \
+  > 5_place.paths
+report_check_types -max_slew -max_capacitance -max_fanout -violators >> 5_place.paths
+report_design_area
+
+# PICTURE
+save_image -resolution 0.25 -display_option {Layers/* false} -display_option {Instances/Physical/* false} 5_place.png
+
+write_db $::env(OUTPUT)
