@@ -121,8 +121,8 @@ check-floorplan-%: $(BUILD)/%/5_place.odb
 # The bad case has a macro turned with its pins away from the logic and a lost chain, so the check must fail on it.
 check-floorplan-fails: $(BUILD)/knn_tile/5_1_global_place.odb
 	@mkdir -p $(BUILD)/tests
-	openroad -no_init -exit -threads $(THREADS) -log $(BUILD)/tests/bad_floorplan.log \
-		tests/cases/bad_floorplan.tcl
+	INPUT=$(BUILD)/knn_tile/5_1_global_place.odb OUTPUT=$(BUILD)/tests/bad_floorplan.odb \
+		openroad -no_init -exit -threads $(THREADS) -log $(BUILD)/tests/bad_floorplan.log tests/cases/bad_floorplan.tcl
 	@if openroad -no_init -exit -python scripts/check_floorplan.py $(BUILD)/tests/bad_floorplan.odb knn_tile \
 		$(BUILD)/knn_tile/2_floorplan.odb; then \
 		echo "check_floorplan passed a bad floorplan"; exit 1; \

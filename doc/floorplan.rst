@@ -24,22 +24,36 @@ core is rounded up to whole sites and the die adds 0.54 um on every side.
 ============  ===========  ===========  ============  ====================  ====================
 level         cells        macros       planned       core                  die
 ============  ===========  ===========  ============  ====================  ====================
-tile          2,319 um2    8,076 um2    54%           98.77 x 194.94 um     99.85 x 196.02 um
-selector      4,163 um2    1,873 um2    52%           59.56 x 194.94 um     60.64 x 196.02 um
+tile          2,310 um2    8,076 um2    54%           98.71 x 194.94 um     99.79 x 196.02 um
+selector      4,173 um2    1,873 um2    52%           59.67 x 194.94 um     60.75 x 196.02 um
 ============  ===========  ===========  ============  ====================  ====================
 
-For the tile the core width is (2,319 + 8,076) / (0.54 x 194.94) = 98.75 um,
-rounded up to 98.77 um. For the selector it is (4,163 + 1,873) / (0.52 x 194.94)
-= 59.55 um, rounded up to 59.56 um. These figures come from the first
-synthesis of the full RTL, and the floorplan stage recomputes them from each new
-netlist and writes them to its area report. The selector's cells came out at
-4,163 um2 against the 2,600 um2 that the specification estimated, so the
-selector is about 16 um wider than planned.
+For the tile the core width is (2,310 + 8,076) / (0.54 x 194.94) = 98.66 um,
+rounded up to 98.71 um. For the selector it is (4,173 + 1,873) / (0.52 x 194.94)
+= 59.64 um, rounded up to 59.67 um. The floorplan stage recomputes these
+figures from each new netlist and writes them to its area report. The
+selector's cells came out at 4,173 um2 against the 2,600 um2 that the
+specification estimated, so the selector is about 16 um wider than planned.
 
-The top is as wide as its row: 5.4 um at each end, four tiles, the selector and
-four channels of 9.72 um, rounded to whole sites and with 0.54 um of margin,
-which gives 510.79 um. Its height is the strip (37.8 um), a partition
-(196.02 um) and 4.32 um to the north edge, 238.14 um in all.
+The top is as wide as its row, and its outline is recomputed from the
+partitions' abstracts whenever they change. With the outlines above it is
+built as follows.
+
+==================  ==========================================  ==========
+part                derivation                                  um
+==================  ==========================================  ==========
+row                 5.4 + 4 x 99.79 + 60.75 + 4 x 9.72 + 5.4    509.60
+core width          row, rounded up to whole sites (0.054 um)   509.60
+die width           core + 2 x 0.54                             510.68
+strip               140 rows of 0.27 um, from the die edge      37.80
+die height          37.80 + 196.02 + 4.32                       238.14
+core height         die - 2 x 0.54                              237.06
+==================  ==========================================  ==========
+
+The top's die is therefore 510.68 x 238.14 um and its core 509.60 x 237.06 um,
+about 35 um wider than the specification's 476 um because of the wider
+selector. The channels come out between 9.71 and 9.74 um, because each
+partition origin is rounded to the 0.048 um track grid.
 
 Tile
 ----
@@ -69,9 +83,23 @@ Top
 
 The tiles, the selector and the mirrored tiles are placed left to right with
 channels of 9.72 um. Their origins are on the 0.048 um grid of the M4 and M5
-tracks. The query bank (128x64, 33.6 um tall) stands upright in the strip under
-the east end of ``u_tile1``, its pins facing west towards ingress and the
-sequencer.
+tracks. The query bank (128x64, 8.36 x 33.6 um) stands upright (R0) in the
+strip under the east end of ``u_tile1``, at x = 202.70 um and y = 2.16 um, its
+pins facing west towards ingress and the sequencer. Its keep-out and those of
+the partitions overlap above it, so no row runs between the bank and
+``u_tile1``.
+
+The load and broadcast stations of tile t (``u_load_station<t>``,
+``u_bcast_station<t>``) are registered right under that tile's south pins. The
+floorplan sets each of their 235 flops in one of 15 rows below the partitions'
+keep-out, at the x of the tile pin that it drives, and holds them (FIRM) through
+global placement. They are released for legalization, so the broadcast and
+load buses are carried across the strip by the top and enter each tile from a
+register less than 7 um away. A fence would be the usual way to do this, but
+the global placer counts every partition against a fence's free area and
+diverges (GPL-0304). The tie cells of the outer tiles' unused feedthrough
+inputs are split by ``repair_tie_fanout`` before repair, so that one cell does
+not drive 400 inputs across the die.
 
 Keep-outs and taps
 ------------------
@@ -153,8 +181,18 @@ Floorplan check
 to this plan. It checks the utilization at the floorplan (within one point of
 the planned share), the keep-outs, the pin edges, the macro orientation (every
 macro upright, with at least 8 um of logic in front of its pins), the pin and
-routing layers, the scan chains (two per partition, every scan flop on a chain)
-and, at the top, the depth of the strip and the channel widths. CI runs it on
+routing layers and the scan chains (two per level, every scan flop on a chain,
+followed through any buffer that repair put on a hop). At the top it also
+checks:
+
+* five partitions, and a strip 37 to 40 um deep under them,
+* channels of at most 12 um between neighbours,
+* every pin on the south edge, at or below M7, and routing up to M7,
+* the query bank inside the strip, with its pins to the west,
+* every station flop of tile t within 10 um of the span of tile t's south
+  pins.
+
+``make check-floorplan-<level>`` runs it on a level after placement. CI runs it on
 the tile after global placement (``make ci-flow``). ``make
 check-floorplan-fails`` runs it on a tile with one SRAM turned away from the
 logic and one chain cut, and passes only if the check fails.

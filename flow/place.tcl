@@ -6,9 +6,19 @@ set block [ord::get_db_block]
 set_routing_layers -signal M2-$::env(TOP_LAYER) -clock M4-$::env(TOP_LAYER)
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQx4* DFFASRHQN* DHL* DLL*}
 
+# TIE CELLS
+# Synthesis gives each module one tie cell of each kind, which at the top drives the tied-off inputs of two tiles.
+foreach port {TIELOx1_ASAP7_75t_L/L TIEHIx1_ASAP7_75t_L/H} {
+  repair_tie_fanout -separation 0.5 [lindex [get_lib_pins */$port] 0]
+}
+
 # ELECTRICAL REPAIR
+# Case analysis holds the scan enable in func, and repair leaves a constant net alone. The enable is freed for the
+# repair, so that it gets its buffer tree, and held again for the timing below.
+unset_case_analysis [get_ports scan_en]
 estimate_parasitics -placement
 repair_design
+set_case_analysis 0 [get_ports scan_en]
 
 # LEGALIZATION
 detailed_placement

@@ -38,19 +38,22 @@ for {set chain 0} {$chain < $chains} {incr chain} {
     set previous [[$inst findITerm QN] getNet]
   }
 
-  # The RTL ties each scan output low, so the port leaves its tie cell for the last flop of the chain. The tie cell
-  # can be shared with other constant inputs, and goes only once nothing else uses it.
+  # The RTL ties each scan output low, so the port leaves its tie cell (and any output buffer) for the last flop of
+  # the chain. A tie cell can be shared with other constant inputs, and goes only once nothing else uses it.
   set port [$block findBTerm "scan_out\[$bit\]"]
   set tied [$port getNet]
   $port disconnect
   $port connect $previous
-  set loads [$tied getITerms]
-  if {[llength [$tied getBTerms]] == 0 && [llength $loads] == 1} {
-    set inst [[lindex $loads 0] getInst]
-    if {[string match TIE* [[$inst getMaster] getName]]} {
-      odb::dbInst_destroy $inst
-      odb::dbNet_destroy $tied
+  while {$tied ne "NULL" && [llength [$tied getBTerms]] == 0 && [llength [$tied getITerms]] == 1} {
+    set inst [[lindex [$tied getITerms] 0] getInst]
+    set master [[$inst getMaster] getName]
+    if {![string match TIE* $master] && ![string match BUF* $master]} {
+      break
     }
+    set input [expr {[string match BUF* $master] ? [[$inst findITerm A] getNet] : "NULL"}]
+    odb::dbInst_destroy $inst
+    odb::dbNet_destroy $tied
+    set tied $input
   }
   puts "Scan chain $bit: [llength $order] flops"
 }

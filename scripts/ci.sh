@@ -31,9 +31,7 @@ step latency make latency
 
 # FLOW
 step tile-flow make ci-flow
-step tile-early signoff run signoff/knn_tile.toml --early build/knn_tile/3_place.odb --out build/ci/knn_tile.early
-step selector-early signoff run signoff/knn_selector.toml --early build/knn_selector/1_synth.v --out build/ci/knn_selector.early
-step top-early signoff run signoff/knn_top.toml --early build/knn_top/1_synth.v --out build/ci/knn_top.early
+step early make early
 
 echo "ci: ${passed} passed, ${failed} failed"
 if [ "$failed" -ne 0 ]; then

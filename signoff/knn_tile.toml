@@ -21,20 +21,20 @@ sdc = ["constraints/knn_tile.sdc"]
 vars = { MODE = "shift" }
 
 # PORT BUDGETS
-# Every port is registered inside the tile; the derivation is in the budgets document.
+# Every port is registered inside, and the top's side of each boundary path has 60% of the period.
 [[timing.port]]
 name = "*"
 modes = ["func"]
-input_ns = [0.0, 0.50]
-output_ns = [0.0, 0.50]
+input_ns = [0.0, 0.563]
+output_ns = [0.0, 0.563]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 5.0
 
 [[timing.port]]
 name = "*"
 modes = ["shift"]
-input_ns = [0.0, 3.0]
-output_ns = [0.0, 3.0]
+input_ns = [0.0, 6.0]
+output_ns = [0.0, 6.0]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 5.0
 

@@ -1,6 +1,6 @@
 # A tile database with two faults that the floorplan check must find: one candidate SRAM turned so that its pins face
 # the die edge, and the second scan chain cut after its tenth flop.
-read_db build/knn_tile/5_1_global_place.odb
+read_db $::env(INPUT)
 set block [ord::get_db_block]
 
 foreach inst [$block getInsts] {
@@ -29,4 +29,4 @@ foreach iterm [$net getITerms] {
   }
 }
 
-write_db build/tests/bad_floorplan.odb
+write_db $::env(OUTPUT)
