@@ -179,7 +179,9 @@ same cycle as their word.
   selector (sent and not yet answered by ``seq_block_done``).
 * A bank half is freed once the last word of the block's last pass has been
   read, or at once for an empty block.
-* A norm sweep waits until the load bus is idle.
+* A norm sweep waits until the load bus is idle. It runs only for a block
+  that is waiting in the bank, and its slots carry that block's words with
+  ``bcast_valid`` set, which the tiles ignore in a norm pass.
 
 Egress (``knn_egress``)
 ~~~~~~~~~~~~~~~~~~~~~~~

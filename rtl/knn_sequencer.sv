@@ -40,8 +40,8 @@ module knn_sequencer
   input  logic                   seq_block_done
 );
 
-  // Stage READ_LEAD drives the bank address; the next stage is aligned with
-  // the bank read data, one cycle before the bank output register.
+  // The slot READ_LEAD cycles behind the generator drives the bank address,
+  // and the next one is aligned with the bank read data.
   localparam int STAGES = READ_LEAD + 1;
   localparam int ADDRESS_STAGE = READ_LEAD - 1;
   localparam int DATA_STAGE = READ_LEAD;
@@ -195,7 +195,7 @@ module knn_sequencer
 
   // SLOT DELAY LINE
   slot_t              generated;
-  slot_t              slot [STAGES];
+  slot_t [STAGES-1:0] slot;                 // packed, as Icarus fails on members of unpacked elements
   logic [STAGES-1:0]  slot_valid;
 
   always_comb begin

@@ -1,0 +1,82 @@
+Runs
+====
+
+One row for each run that decided something. Figures are at SS with the
+sign-off derates and uncertainty; before the clock tree the clock is ideal and
+hold is unrepaired. Area is the standard-cell area of the level, macros aside.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - level
+     - commit
+     - stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - hold (ps)
+     - overflow
+     - DRC
+     - cell area (um2)
+   * - 01
+     - tile, selector
+     - ``b8c46e0``
+     - synthesis, COLUMNS 2 and 3
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 2,310 / 4,173 at COLUMNS 2
+   * - 02
+     - selector
+     - ``5dbe78c``
+     - placement
+     - -33.4
+     - -8,505.6
+     - -8.5
+     - 
+     - 
+     - 4,163
+   * - 02
+     - selector
+     - ``a3de3c6``
+     - placement
+     - +45.6
+     - 0
+     - -8.7
+     - 
+     - 
+     - 4,173
+   * - 03
+     - tile
+     - ``74c60f7``
+     - placement
+     - +74.5
+     - 0
+     - -7.9
+     - 
+     - 
+     - 2,310
+   * - 03
+     - selector
+     - ``74c60f7``
+     - placement
+     - +45.4
+     - 0
+     - -8.7
+     - 
+     - 
+     - 4,173
+   * - 03
+     - top
+     - ``74c60f7``
+     - placement
+     - +169.0
+     - 0
+     - -7.3
+     - 
+     - 
+     - 1,846
+
+Records: ``01_columns.rst``, ``02_selector_fanout.rst``, ``03_placement.rst``.

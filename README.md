@@ -1,0 +1,77 @@
+# Dubreka-KNN
+
+Dubreka-KNN is the k-nearest-neighbour engine of a point-cloud inference
+accelerator. For each block of eight queries it finds the K nearest (K up to
+32) of up to 1,024 INT8 points of up to 64 dimensions, by squared Euclidean
+distance less the query's own norm. It is built in ASAP7 at 1,066 MHz (938 ps)
+as a top, `knn_top`, with two kinds of hardened partition: four distance tiles
+(`knn_tile`) and one selector (`knn_selector`), 41 SRAM macros in all.
+
+![Top level after placement, partitions as abstracts](runs/knn_top_place.png)
+
+**Status: not signed off.** Every level is placed at full size on its designed
+floorplan and the bench passes. The partitions' back end (clock tree,
+routing, GDS, sign-off) is under way; the top has not been routed. The open
+items are in `signoff/pending` and below.
+
+## Targets and results
+
+Figures from the runs named; records are in `runs/`.
+
+| target | limit | measured | run |
+|---|---|---|---|
+| sustained block time, N 1,024, K 32, D 64 | at most 8,192 cycles | 8,192 | bench `workload` and `falling`, commit `bd742c9` |
+| query broadcast, bank read to first array row | equal, at most 6 cycles | 4, 4, 4, 4 | `make latency`, commit `bd742c9` |
+| row fetch, request to data at the selector | at most 8 cycles | 6, 4, 4, 6 (tiles 0 to 3) | `make latency`, commit `bd742c9` |
+| accept-or-drop compare | one cycle | 1 | `make latency`, commit `bd742c9` |
+| setup at SS after placement (ideal clock) | WNS at least -47 ps | tile +74.5 ps, selector +45.6 ps, top +168.3 ps | runs 02 and 03 |
+| logic cells after synthesis | about 19,000 / 21,000 / 12,000 | tile 15,632, selector 29,590, top 12,328 | runs 01 and 03 |
+| utilization at the floorplan | 54% tile, 52% selector | 54.0%, 52.0% | run 03 |
+| SLVT share | at most 35% of cells | 0% at placement | run 03 |
+| setup and hold with extracted parasitics, both modes | no negative slack | not yet measured | |
+| static IR drop | 2.25% top, 0.75% per partition | not yet measured | |
+| DRC and LVS | clean | not yet run | |
+
+## Building and testing
+
+The test command is `make ci`, which `.ci/run` calls on a clean checkout. It
+runs the model's tests, the sign-off command's function checks on every level
+(the bench on the RTL, and mutants at the top), the latency bench, the tile's
+flow through global placement with the floorplan check, and the sign-off
+command's early constraint checks on every level.
+
+Other targets:
+
+* `make bench` runs the twelve bench runs on the RTL with Verilator.
+* `make latency` runs the latency bench, and `make model-test` the model's tests.
+* `make place-tile place-selector place-top` runs the flow through placement.
+  Each stage writes a checkpoint under `build/` and is redone only when the
+  content of its inputs changes.
+* `make check-floorplan-LEVEL` holds a placed level to its floorplan and scan
+  targets.
+
+`build/` may be a link to a cache folder. Nothing under it is committed.
+
+## Tools
+
+* `signoff`, the machine's sign-off command. Only its SIGNOFF PASS counts as
+  signed off.
+* Yosys with `read_slang`, OpenROAD, Verilator, Icarus Verilog, KLayout, and
+  Python 3 with pytest. The ASAP7 platform files are read from
+  `$FLOW_HOME/platforms/asap7` where they are installed.
+
+## Layout of the repository
+
+| folder | contents |
+|---|---|
+| `rtl/` | SystemVerilog, one module per file; sizes in `knn_pkg.sv` |
+| `models/` | behavioural models of the SRAM macros and the clock-gate cell |
+| `tb/` | the bench (`knn_tb.sv`) and the latency bench |
+| `model/` | the Python reference model and its tests |
+| `tests/cases/` | stimulus files that the model wrote, and the floorplan check's bad case |
+| `constraints/` | SDC of each level, both modes |
+| `flow/` | the Yosys and OpenROAD scripts, one per stage, and each level's settings |
+| `scripts/` | the project's own checks and helpers |
+| `signoff/` | sign-off configuration, locked limits and open items |
+| `doc/` | specification, interface, budgets, floorplan, design review, verification, integration |
+| `runs/` | the run table, run records and layout pictures |
