@@ -153,6 +153,7 @@ clean:
 
 -include tb/bench.mk
 -include flow/backend.mk
+-include scripts/checks.mk
 
 # LANDING CHECKS
 .PHONY: ci

@@ -38,8 +38,22 @@ Scan
   ``scan_en`` high. Chains 0 to 7 run through the tiles (two each, tile t owning
   chains 2t and 2t+1), 8 and 9 through the selector and 10 and 11 through the
   top's own logic. ASAP7's scan flop has only an inverted output, so a chain may
-  invert its data. The chain lengths and inversions are listed by the flow's
-  scan report.
+  invert its data. ``make scan-sim`` shifts every chain of each placed level
+  and writes the table below; these figures are from the placed databases of
+  commit ``74c60f7`` (run 03).
+
+  =======  =======  =========  =====================
+  chain    flops    inverting  through
+  =======  =======  =========  =====================
+  0, 2,    1,687    yes        tile chain 0
+  4, 6
+  1, 3,    1,686    no         tile chain 1
+  5, 7
+  8        2,934    no         selector chain 0
+  9        2,933    yes        selector chain 1
+  10       1,757    yes        top's own logic
+  11       1,756    no         top's own logic
+  =======  =======  =========  =====================
 * ``scan_en`` must be held low in functional operation.
 
 Fabric stream

@@ -79,6 +79,24 @@ one PE                                                      but the next pass's 
                                                             last word
 ==========================================================  ==========================================
 
+Own checks
+----------
+
+* ``make scan-sim`` writes each placed level's netlist, takes cell models from
+  the kit's Liberty, walks every chain from ``scan_in[i]`` to ``scan_out[i]``
+  and shifts a random pattern through it with ``scan_en`` high, expecting it
+  at the output after exactly the chain's length, inverted where the chain
+  inverts. ``make scan-sim-fails`` cuts one chain and ties one flop's scan
+  enable low in a tile netlist and requires both faults to be reported.
+* ``make reset-x`` runs the top in Icarus, four-state, with every register
+  starting unknown, and requires 33 control signals (the top's ``in_ready``,
+  ``out_valid`` and ``out_last``, every partition's valid outputs and the
+  top's valid signals to the partitions) to be known from ``in_ready`` rising
+  onwards, through a CONFIG. ``make reset-x-fails`` forces one sequencer
+  register unknown and requires the failure. The first run of this check found
+  ``out_last`` unknown after reset, since it was loaded only with a beat; it
+  is now reset.
+
 Known weaknesses
 ----------------
 
@@ -87,5 +105,7 @@ Known weaknesses
   reached that register. The bench therefore runs the RTL from a start of
   zeros with assertions on, and the sign-off command's gate-level runs from
   random starts carry no assertions.
-* The scan chains are not yet shifted in simulation, and the four-state reset
-  simulation is not written yet.
+* The scan check shifts only. Capture and the functional mode with scan flops
+  are left to the sign-off command's gate-level runs, and hold on the chains to
+  its timing. At the top, chains 0 to 9 are traced through the partitions'
+  ports but shifted only at the partitions' own level.

@@ -75,9 +75,18 @@ module knn_egress
   always_ff @(posedge clk) begin
     if (skid_to_output) begin
       out_data <= skid_data[skid_head];
-      out_last <= skid_last[skid_head];
     end else if (bypass) begin
       out_data <= eg_data;
+    end
+  end
+
+  // out_last is a control output, so it is reset to a known value like out_valid.
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      out_last <= 1'b0;
+    end else if (skid_to_output) begin
+      out_last <= skid_last[skid_head];
+    end else if (bypass) begin
       out_last <= eg_last;
     end
   end

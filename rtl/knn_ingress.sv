@@ -219,9 +219,9 @@ module knn_ingress
         PARSE_HOLD: begin
           if (blocks_idle && !block_valid) begin
             if (hold_load && hold_legal) begin
-              state <= hold_last ? PARSE_HEADER : PARSE_LOAD;
+              state <= parse_state_t'(hold_last ? PARSE_HEADER : PARSE_LOAD);
             end else begin
-              state <= hold_last ? PARSE_HEADER : PARSE_DROP;
+              state <= parse_state_t'(hold_last ? PARSE_HEADER : PARSE_DROP);
             end
           end
         end

@@ -68,9 +68,12 @@ module knn_sort #(
   end
 
   // Entries load every cycle. While idle they only take filler values, which
-  // the fill flags mask, so they need no enable.
+  // the fill flags mask, so they need no enable. They are copied one by one
+  // because Icarus does not assign a whole unpacked array.
   always_ff @(posedge clk) begin
-    entry_q <= entry_next;
+    for (int i = 0; i < DEPTH; i++) begin
+      entry_q[i] <= entry_next[i];
+    end
   end
 
 endmodule

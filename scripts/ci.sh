@@ -24,14 +24,21 @@ step() {
 
 # FUNCTION
 step model make model-test
-step top-function signoff run signoff/knn_top.toml --only lock,design,bench,mutants --out build/ci/knn_top
-step tile-function signoff run signoff/knn_tile.toml --only lock,design,bench --out build/ci/knn_tile
-step selector-function signoff run signoff/knn_selector.toml --only lock,design,bench --out build/ci/knn_selector
+step top-function signoff run signoff/knn_top.toml --only lock,design,bench,coverage,mutants --out build/ci/knn_top
+step tile-function signoff run signoff/knn_tile.toml --only lock,design,bench,coverage --out build/ci/knn_tile
+step selector-function signoff run signoff/knn_selector.toml --only lock,design,bench,coverage --out build/ci/knn_selector
 step latency make latency
 
 # FLOW
 step tile-flow make ci-flow
 step early make early
+
+# OWN CHECKS
+# The partitions' placed databases exist once the early checks have built the top's views.
+step scan make scan-sim SCAN_LEVELS="knn_tile knn_selector"
+step scan-fails make scan-sim-fails
+step reset-x make reset-x
+step reset-x-fails make reset-x-fails
 
 echo "ci: ${passed} passed, ${failed} failed"
 if [ "$failed" -ne 0 ]; then
