@@ -28,6 +28,10 @@ Figures from the runs named; records are in `runs/`.
 | logic cells after synthesis | about 19,000 / 21,000 / 12,000 | tile 15,632, selector 29,590, top 12,328 | runs 01 and 03 |
 | utilization at the floorplan | 54% tile, 52% selector | 54.0%, 52.0% | run 03 |
 | SLVT share | at most 35% of cells | 0% at placement | run 03 |
+| RTL coverage by the bench | 90% of lines and branches | 99.75% of lines, 99.39% of branches | `signoff run --only coverage`, commit `01dc8da` |
+| mutants caught | 26 of 30 and 14 of 20 | check passes, 3 survivors listed in `doc/verification.rst` | `signoff run --only mutants`, commit `bd742c9` |
+| scan shift, every chain | pattern out after the chain length | all 6 chains of the three levels pass | `make scan-sim` on run 03's databases |
+| control outputs after reset, four-state | none unknown | 33 signals known | `make reset-x`, commit `5ee641c` |
 | setup and hold with extracted parasitics, both modes | no negative slack | not yet measured | |
 | static IR drop | 2.25% top, 0.75% per partition | not yet measured | |
 | DRC and LVS | clean | not yet run | |
