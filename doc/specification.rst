@@ -422,27 +422,33 @@ from the rows in the input registers to the registered survivor flags.
 Floorplan
 ---------
 
-The top is a rectangle of about 476 x 238 um whose long south edge abuts the
+The top is a rectangle of 510.68 x 238.14 um whose long south edge abuts the
 fabric router. Every pin sits on that edge, in the router's order: scan at both
 ends, ingress on the west half, clock and reset at the centre and egress east
-of the centre under the selector. A strip 37 um deep along the south edge holds
-the top's logic and its query bank, which stands upright (33.6 um) with its pins
-facing the logic. North of the strip the partitions stand in one row with
-channels of at most 12 um::
+of the centre under the selector. A strip 37.8 um deep along the south edge
+holds the top's logic and its query bank, which stands upright (33.6 um) with
+its pins facing the logic. North of the strip the partitions stand in one row
+with channels of 9.72 um::
 
     u_tile0 (R0) | u_tile1 (R0) | u_selector | u_tile2 (MY) | u_tile3 (MY)
 
-=============  ====================  ===========================================
-level          outline               derivation
-=============  ====================  ===========================================
-tile           98 x 196 um           8,076 um2 of SRAM and about 2,300 um2 of
-                                     cells over 54% of the core
-selector       45 x 196 um           1,835 um2 of register files and about
-                                     2,600 um2 of cells over 52%, at the height
-                                     of a tile
-top            476 x 238 um          4 x 98 + 45 + 4 channels of 9.75 um in
-                                     width, 196 + 37 + margins in height
-=============  ====================  ===========================================
+=============  ====================  ====================  =============================================
+level          die                   core                  derivation
+=============  ====================  ====================  =============================================
+tile           99.79 x 196.02 um     98.71 x 194.94 um     2,310 um2 of cells and 8,076 um2 of SRAM at
+                                                           54% of the core, at the common row height
+selector       60.75 x 196.02 um     59.67 x 194.94 um     4,173 um2 of cells and 1,873 um2 of register
+                                                           files at 52%, at the same height
+top            510.68 x 238.14 um    509.60 x 237.06 um    4 tiles, the selector, 4 channels and end
+                                                           margins in width; the strip, a partition and
+                                                           the north margin in height
+=============  ====================  ====================  =============================================
+
+The plan started from 98 x 196 um for a tile, 45 x 196 um for the selector and
+476 x 238 um for the top. The selector's cells came out at 4,173 um2 against an
+estimate of about 2,600 um2, which made it and the top wider. The floorplan
+document derives each figure, and the floorplan stage recomputes the partition
+widths from each new netlist.
 
 Utilization counts standard cells and macros over the core at the floorplan,
 before scan, taps and repair.
