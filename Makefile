@@ -12,7 +12,7 @@ export PERIOD := 938
 # OpenROAD draws the placement pictures without a display.
 export QT_QPA_PLATFORM := offscreen
 
-.PHONY: all ci-flow early check-floorplan check-floorplan-fails libs clean FORCE
+.PHONY: all ci-flow early check-floorplan check-floorplan-fails stage-checks-fails libs clean FORCE
 .PHONY: synth-tile place-tile synth-selector place-selector synth-top place-top
 .PHONY: abstract-tile abstract-selector pin-table
 .SECONDARY:
@@ -79,13 +79,14 @@ $(BUILD)/%/$(3): $(BUILD)/%/$(1).hash
 		/usr/bin/time -f "elapsed %e s, peak %M kB" openroad -no_init -exit -threads $(THREADS) \
 		-log $(basename $(3)).log $(FLOW_DIR)/$(1).tcl
 	@tail -1 $$(@D)/$(basename $(3)).log
+	@scripts/check_log.sh $$(@D)/$(basename $(3)).log
 endef
 
 $(eval $(call stage,floorplan,1_synth.v,2_floorplan.odb,flow/$$*/outline.tcl flow/$$*/macros.tcl flow/$$*/stations.tcl))
 $(eval $(call stage,pins,2_floorplan.odb,3_pins.odb,flow/$$*/pins.tcl flow/$$*/pin_order.txt))
 $(eval $(call stage,pdn,3_pins.odb,4_pdn.odb,flow/$$*/pdn.tcl flow/partition_pdn.tcl))
-$(eval $(call stage,global_place,4_pdn.odb,5_1_global_place.odb,flow/scan_replace.tcl flow/scan_stitch.tcl))
-$(eval $(call stage,place,5_1_global_place.odb,5_place.odb,))
+$(eval $(call stage,global_place,4_pdn.odb,5_1_global_place.odb,flow/scan_replace.tcl flow/scan_stitch.tcl flow/stage_checks.tcl))
+$(eval $(call stage,place,5_1_global_place.odb,5_place.odb,flow/stage_checks.tcl))
 
 # ABSTRACTS
 # One session a corner, so that each view keeps its own clock-to-output.
@@ -128,7 +129,21 @@ check-floorplan-fails: $(BUILD)/knn_tile/5_1_global_place.odb
 		echo "check_floorplan passed a bad floorplan"; exit 1; \
 	else echo "check_floorplan failed the bad floorplan, as it must"; fi
 
-ci-flow: $(BUILD)/knn_tile/5_1_global_place.odb check-floorplan check-floorplan-fails
+# The bad case has a supply pin off its net, two macros on top of each other, an output without its budget and a
+# constraint on a port that does not exist.
+stage-checks-fails: $(BUILD)/knn_tile/5_1_global_place.odb
+	@mkdir -p $(BUILD)/tests
+	@if cd $(BUILD)/knn_tile && LEVEL=knn_tile INPUT=5_1_global_place.odb ROOT=$(CURDIR) PARTITIONS="" \
+		MACROS="$(MACROS_knn_tile)" openroad -no_init -exit -threads $(THREADS) -log ../tests/bad_stage.log \
+		$(CURDIR)/tests/cases/bad_stage.tcl > /dev/null 2>&1; then \
+		echo "the stage checks passed a broken database"; exit 1; fi
+	@grep 'STAGE CHECK FAILED' $(BUILD)/tests/bad_stage.log
+	@grep -q 'is on no net' $(BUILD)/tests/bad_stage.log && grep -q 'overlap' $(BUILD)/tests/bad_stage.log && \
+		grep -q 'unconstrained endpoints' $(BUILD)/tests/bad_stage.log && \
+		! scripts/check_log.sh $(BUILD)/tests/bad_stage.log && \
+		echo "the stage checks failed all four faults, as they must"
+
+ci-flow: $(BUILD)/knn_tile/5_1_global_place.odb check-floorplan check-floorplan-fails stage-checks-fails
 
 # EARLY SIGN-OFF
 # Constraints and taps of every level before routing: the partitions on their global placement, the top on its

@@ -2,7 +2,7 @@ source $::env(FLOW_DIR)/corners.tcl
 
 # SRAM CLOCK PINS
 # The tree builder gives macros a tree of their own, which was clocked well apart from the registers. The SRAM clock
-# pins are taken off their nets for the build and joined to the nearest leaf of the register tree afterwards.
+# pins are taken off their nets for the build and joined afterwards to the nearest leaf that clocks flops.
 set sram_clocks {}
 foreach inst [$block getInsts] {
   if {![[$inst getMaster] isBlock]} {
@@ -24,6 +24,7 @@ clock_tree_synthesis \
   -repair_clock_nets
 detailed_placement
 
+# SRAM CLOCK PINS ON THE REGISTER TREE
 proc tree_leaves {net} {
   set leaves {}
   set pending [list $net]
@@ -36,13 +37,13 @@ proc tree_leaves {net} {
         continue
       }
       set inst [$iterm getInst]
-      if {[string match clkbuf* [$inst getName]]} {
+      if {[string match BUF* [[$inst getMaster] getName]]} {
         foreach output [$inst getITerms] {
-          if {[$output isOutputSignal]} {
+          if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
             lappend pending [$output getNet]
           }
         }
-      } elseif {![string match clkload* [$inst getName]]} {
+      } elseif {[string match {DFF*} [[$inst getMaster] getName]] || [string match {SDF*} [[$inst getMaster] getName]]} {
         incr sinks
       }
     }
@@ -53,10 +54,14 @@ proc tree_leaves {net} {
   return $leaves
 }
 
+# A leaf that the port drives directly counts as far away, so that a buffered leaf is preferred.
 proc distance {iterm net} {
-  lassign [[$iterm getInst] getLocation] x y
-  set driver [[$net getFirstOutput] getInst]
-  lassign [$driver getLocation] leaf_x leaf_y
+  set driver [$net getFirstOutput]
+  if {$driver eq "NULL"} {
+    return 1e12
+  }
+  lassign [$iterm getAvgXY] found x y
+  lassign [$driver getAvgXY] found leaf_x leaf_y
   return [expr {abs($x - $leaf_x) + abs($y - $leaf_y)}]
 }
 

@@ -22,5 +22,10 @@ foreach inst [$block getInsts] {
 # SCAN CHAINS
 source $::env(FLOW_DIR)/scan_stitch.tcl
 
+# SUPPLIES AND CHECKS
+# Scan replacement and repair add cells whose supply pins are on no net until the rules are applied again.
+global_connect
+source $::env(FLOW_DIR)/stage_checks.tcl
+
 report_design_area
 write_db $::env(OUTPUT)

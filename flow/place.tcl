@@ -37,6 +37,11 @@ report_checks -path_delay max -group_path_count 5 -format full_clock_expanded -f
 report_check_types -max_slew -max_capacitance -max_fanout -violators >> 5_place.paths
 report_design_area
 
+# SUPPLIES AND CHECKS
+# Repair adds cells whose supply pins are on no net until the rules are applied again.
+global_connect
+source $::env(FLOW_DIR)/stage_checks.tcl
+
 # PICTURE
 save_image -resolution 0.25 -display_option {Layers/* false} -display_option {Instances/Physical/* false} 5_place.png
 

@@ -5,7 +5,8 @@ set left [ord::dbu_to_microns [$core xMin]]
 set right [ord::dbu_to_microns [$core xMax]]
 set top [ord::dbu_to_microns [$core yMax]]
 
-# Macro origins sit on multiples of 0.048 um, which puts every M4 pin on an M4 track.
+# Macro origins sit on multiples of 0.048 um, which puts every M4 pin on an M4 track. The register file is 28 um tall,
+# which is no multiple of the pitch, so each origin is rounded down again.
 set track 0.048
 set top [expr {floor($top / $track) * $track}]
 
@@ -27,11 +28,11 @@ set east_x [expr {$right - $strip - $regfile_width}]
 
 set y $top
 foreach name [lrange $lists 0 3] {
-  set y [expr {$y - $regfile_height}]
+  set y [expr {floor(($y - $regfile_height) / $track + 1e-6) * $track}]
   place_macro -macro_name $name -location [list $west_x $y] -orientation MY -exact
 }
 set y $top
 foreach name [lrange $lists 4 7] {
-  set y [expr {$y - $regfile_height}]
+  set y [expr {floor(($y - $regfile_height) / $track + 1e-6) * $track}]
   place_macro -macro_name $name -location [list $east_x $y] -orientation R0 -exact
 }

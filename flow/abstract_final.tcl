@@ -1,0 +1,24 @@
+source $::env(FLOW_DIR)/platform.tcl
+read_db $::env(INPUT)
+set view [dict get {ss slow ff fast tt typical} $corner]
+
+# CONSTRAINTS
+# The view is written without the input driving cell, which would otherwise count into every arc. Port delays count
+# from the mean arrival of the built tree.
+set ::timing_model 1
+set ::clock_tree_built 1
+set ::env(MODE) func
+read_sdc $root/constraints/$level.sdc
+source $platform/setRC.tcl
+
+# PARASITICS
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+write_spef ${level}_$view.spef
+read_spef ${level}_$view.spef
+
+# VIEWS
+write_timing_model -library_name ${level}_$view -cell_name $level ${level}_$view.lib
+if {$corner eq "ss"} {
+  write_abstract_lef -bloat_occupied_layers $level.lef
+}

@@ -1,0 +1,38 @@
+source $::env(FLOW_DIR)/corners.tcl
+set ::clock_tree_built 1
+read_sdc $root/constraints/$level.sdc
+
+# PARASITICS
+# The kit has one set of extraction rules. Each corner reads the SPEF on its own, which matched sign-off's hold at FF.
+set rules $platform/rcx_patterns.rules
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $rules
+write_spef 6_final.spef
+foreach corner {slow fast} {
+  read_spef -corner $corner 6_final.spef
+}
+
+# FUNC
+read_sdc $root/constraints/$level.sdc
+write_slack 6_report_func.timing
+report_clock_skew > 6_report.paths
+report_checks -path_delay max -group_path_count 5 -format full_clock_expanded -fields {slew cap fanout} >> 6_report.paths
+report_checks -path_delay min -group_path_count 5 -format full_clock_expanded >> 6_report.paths
+report_check_types -max_slew -max_capacitance -max_fanout -violators >> 6_report.paths
+
+# SHIFT
+unset_case_analysis [get_ports scan_en]
+set ::MODE shift
+read_sdc $root/constraints/$level.sdc
+write_slack 6_report_shift.timing
+report_checks -path_delay min -group_path_count 5 -format full_clock_expanded > 6_report_shift.paths
+
+set report [open $::env(OUTPUT) w]
+foreach mode {func shift} {
+  set source [open 6_report_$mode.timing]
+  foreach line [split [string trim [read $source]] \n] {
+    puts $report "${mode}_$line"
+  }
+  close $source
+}
+close $report
