@@ -17,7 +17,8 @@ Placement
   shared as 2.25% at the top and 0.75% inside each partition.
 * The block contains hardened partitions whose GDS is merged into the top's GDS.
   The hand-off views are the top GDS, its LEF abstract, Liberty at SS, TT and
-  FF, the netlist, SPEF and the SDC of both modes (``make handoff``).
+  FF, the netlist, SPEF and the SDC of both modes. The make target that
+  collects them waits for the top's back end, which has not run yet.
 
 Clock and reset
 ---------------

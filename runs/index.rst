@@ -78,5 +78,26 @@ hold is unrepaired. Area is the standard-cell area of the level, macros aside.
      - 
      - 
      - 1,846
+   * - 04
+     - tile
+     - ``696663c``
+     - global route; detailed route stopped with 5 violations
+     - +11.3
+     - 0
+     - +10.7
+     - 0
+     - 5 (router, not final)
+     - 
+   * - 04
+     - selector
+     - ``696663c``
+     - global route; detailed route failed (DRT-0255)
+     - +10.8
+     - 0
+     - +16.0
+     - 0
+     - 
+     - 
 
-Records: ``01_columns.rst``, ``02_selector_fanout.rst``, ``03_placement.rst``.
+Records: ``01_columns.rst``, ``02_selector_fanout.rst``, ``03_placement.rst``,
+``04_partition_back_end.rst``.

@@ -10,9 +10,13 @@ as a top, `knn_top`, with two kinds of hardened partition: four distance tiles
 ![Top level after placement, partitions as abstracts](runs/knn_top_place.png)
 
 **Status: not signed off.** Every level is placed at full size on its designed
-floorplan and the bench passes. The partitions' back end (clock tree,
-routing, GDS, sign-off) is under way; the top has not been routed. The open
-items are in `signoff/pending` and below.
+floorplan at the real clock, and the bench, coverage and mutants pass. The
+partitions reach global route with no overflow and positive setup and hold at
+SS and FF (run 04), but neither is detailed-routed yet: the tile stopped with
+5 router violations and the selector's register-file pins were off track
+until the last commit. The top has no clock tree or routing, so there is no
+GDS, no extracted timing, no flat timing, no IR-drop figure and no full
+sign-off run at any level. The RTL is not frozen.
 
 ## Targets and results
 
@@ -32,9 +36,11 @@ Figures from the runs named; records are in `runs/`.
 | mutants caught | 26 of 30 and 14 of 20 | check passes, 3 survivors listed in `doc/verification.rst` | `signoff run --only mutants`, commit `bd742c9` |
 | scan shift, every chain | pattern out after the chain length | all 6 chains of the three levels pass | `make scan-sim` on run 03's databases |
 | control outputs after reset, four-state | none unknown | 33 signals known | `make reset-x`, commit `5ee641c` |
+| setup and hold at global route, SS and FF (partitions) | no negative slack | tile +11.3 / +10.7 ps, selector +10.8 / +16.0 ps (setup / hold at SS) | run 04 |
 | setup and hold with extracted parasitics, both modes | no negative slack | not yet measured | |
 | static IR drop | 2.25% top, 0.75% per partition | not yet measured | |
 | DRC and LVS | clean | not yet run | |
+| flat timing across the levels, both modes | no negative slack | not yet run | |
 
 ## Building and testing
 
@@ -52,7 +58,16 @@ Other targets:
   Each stage writes a checkpoint under `build/` and is redone only when the
   content of its inputs changes.
 * `make check-floorplan-LEVEL` holds a placed level to its floorplan and scan
-  targets.
+  targets, and `make stage-checks-fails`, `make check-floorplan-fails`,
+  `make scan-sim-fails` and `make reset-x-fails` show that the project's own
+  checks fail on broken inputs.
+* `make scan-sim` shifts every scan chain of the placed levels, and
+  `make reset-x` runs the four-state reset simulation in Icarus.
+* `make early` runs the sign-off command's early checks on every level.
+* `flow/backend.mk` adds the clock tree, routing, finish, stream and sign-off
+  stages (`cts-tile`, `route-tile`, `gds-tile`, `signoff-tile` and the same for
+  the selector). `make signoff`, which is to rebuild every level to GDS and
+  run the sign-off command on each, is not written yet.
 
 `build/` may be a link to a cache folder. Nothing under it is committed.
 
@@ -75,7 +90,7 @@ Other targets:
 | `tests/cases/` | stimulus files that the model wrote, and the floorplan check's bad case |
 | `constraints/` | SDC of each level, both modes |
 | `flow/` | the Yosys and OpenROAD scripts, one per stage, and each level's settings |
-| `scripts/` | the project's own checks and helpers |
+| `scripts/` | the project's own checks and small flow scripts |
 | `signoff/` | sign-off configuration, locked limits and open items |
 | `doc/` | specification, interface, budgets, floorplan, design review, verification, integration |
 | `runs/` | the run table, run records and layout pictures |
