@@ -29,7 +29,9 @@ detailed route              5 violations left (M4        stopped: DRT-0255 on 25
 ==========================  ===========================  ===========================
 
 Times in ps. Hold is repaired with a 10 ps margin, so +10.0 is the repair
-target.
+target. ``make THREADS=4 build/knn_tile/6_2_grt.odb`` at commit ``696663c``
+rebuilt the tile from synthesis and gave the same tile figures to the last
+digit, with 0 overflow on every layer (19.4% of the routing resources used).
 
 Selector
 --------
