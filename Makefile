@@ -82,7 +82,7 @@ $(BUILD)/%/$(3): $(BUILD)/%/$(1).hash
 	@scripts/check_log.sh $$(@D)/$(basename $(3)).log
 endef
 
-$(eval $(call stage,floorplan,1_synth.v,2_floorplan.odb,flow/$$*/outline.tcl flow/$$*/macros.tcl flow/$$*/stations.tcl))
+$(eval $(call stage,floorplan,1_synth.v,2_floorplan.odb,flow/$$*/outline.tcl flow/partition_outline.tcl flow/$$*/macros.tcl flow/$$*/stations.tcl))
 $(eval $(call stage,pins,2_floorplan.odb,3_pins.odb,flow/$$*/pins.tcl flow/$$*/pin_order.txt))
 $(eval $(call stage,pdn,3_pins.odb,4_pdn.odb,flow/$$*/pdn.tcl flow/partition_pdn.tcl))
 $(eval $(call stage,global_place,4_pdn.odb,5_1_global_place.odb,flow/scan_replace.tcl flow/scan_stitch.tcl flow/stage_checks.tcl))
