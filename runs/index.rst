@@ -98,6 +98,16 @@ hold is unrepaired. Area is the standard-cell area of the level, macros aside.
      - 0
      - 
      - 
+   * - 05
+     - selector
+     - ``696663c``
+     - global route; detailed route not finished
+     - +13.4
+     - 0
+     - +16.3
+     - 0
+     - 
+     - 4,154
 
 Records: ``01_columns.rst``, ``02_selector_fanout.rst``, ``03_placement.rst``,
-``04_partition_back_end.rst``.
+``04_partition_back_end.rst``, ``05_selector_on_track.rst``.

@@ -12,9 +12,10 @@ as a top, `knn_top`, with two kinds of hardened partition: four distance tiles
 **Status: not signed off.** Every level is placed at full size on its designed
 floorplan at the real clock, and the bench, coverage and mutants pass. The
 partitions reach global route with no overflow and positive setup and hold at
-SS and FF (run 04), but neither is detailed-routed yet: the tile stopped with
-5 router violations and the selector's register-file pins were off track
-until the last commit. The top has no clock tree or routing, so there is no
+SS and FF (runs 04 and 05), but neither is detailed-routed yet: the tile
+stopped with 5 router violations, and the selector, whose register-file pins
+were off the M4 tracks in run 04, had not finished its first detailed-route
+pass of run 05. The top has no clock tree or routing, so there is no
 GDS, no extracted timing, no flat timing, no IR-drop figure and no full
 sign-off run at any level. The RTL is not frozen.
 
@@ -36,7 +37,7 @@ Figures from the runs named; records are in `runs/`.
 | mutants caught | 26 of 30 and 14 of 20 | check passes, 3 survivors listed in `doc/verification.rst` | `signoff run --only mutants`, commit `bd742c9` |
 | scan shift, every chain | pattern out after the chain length | all 6 chains of the three levels pass | `make scan-sim` on run 03's databases |
 | control outputs after reset, four-state | none unknown | 33 signals known | `make reset-x`, commit `5ee641c` |
-| setup and hold at global route, SS and FF (partitions) | no negative slack | tile +11.3 / +10.7 ps, selector +10.8 / +16.0 ps (setup / hold at SS) | run 04 |
+| setup and hold at global route, SS and FF (partitions) | no negative slack | tile +11.3 / +10.7 ps, selector +13.4 / +16.3 ps (setup / hold at SS) | runs 04 and 05 |
 | setup and hold with extracted parasitics, both modes | no negative slack | not yet measured | |
 | static IR drop | 2.25% top, 0.75% per partition | not yet measured | |
 | DRC and LVS | clean | not yet run | |
