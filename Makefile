@@ -54,7 +54,7 @@ SYNTH_LIBS = $(foreach m,$(MACROS_$(1)) $(foreach p,$(PARTITIONS_$(1)),$(MACROS_
 
 $(BUILD)/%/synth.hash: $$(call ABSTRACT_VIEWS,$$(PARTITIONS_$$*)) FORCE
 	@mkdir -p $(@D)
-	@$(STAMP) $@ "$(RTL_$*) $(MACROS_$*) $(PERIOD)" flow/synth.tcl flow/abc_delay.script flow/abc.constr \
+	@$(STAMP) $@ "$(RTL_$*) $(MACROS_$*) $(PERIOD)" flow/synth.tcl flow/dont_use.tcl flow/abc_delay.script flow/abc.constr \
 		$(RTL_$*) $(call ABSTRACT_VIEWS,$(PARTITIONS_$*))
 
 $(BUILD)/%/1_synth.v: $(BUILD)/%/synth.hash | $(LIB_FILES)
@@ -69,7 +69,7 @@ $(BUILD)/%/1_synth.v: $(BUILD)/%/synth.hash | $(LIB_FILES)
 # Each stage reads the previous checkpoint and writes its own.
 define stage
 $(BUILD)/%/$(1).hash: $(BUILD)/%/$(2) FORCE
-	@$(STAMP) $$@ "$(THREADS) $$(TOP_LAYER_$$*)" $(BUILD)/$$*/$(2) flow/platform.tcl flow/$(1).tcl $$(wildcard $(4)) \
+	@$(STAMP) $$@ "$(THREADS) $$(TOP_LAYER_$$*)" $(BUILD)/$$*/$(2) flow/platform.tcl flow/dont_use.tcl flow/$(1).tcl $$(wildcard $(4)) \
 		constraints/$$*.sdc $$(call ABSTRACT_VIEWS,$$(PARTITIONS_$$*))
 
 $(BUILD)/%/$(3): $(BUILD)/%/$(1).hash

@@ -35,7 +35,8 @@ set_layer_rc -layer M9 -resistance 8.9e-3 -capacitance 1.4e-1
 
 set block [ord::get_db_block]
 set_routing_layers -signal M2-$::env(TOP_LAYER) -clock M4-$::env(TOP_LAYER)
-set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQx4* DFFASRHQN* DHL* DLL*}
+source $::env(FLOW_DIR)/dont_use.tcl
+set_dont_use $dont_use
 
 # The platform's *xp* pattern also bars the delay cells, without which hold repair ran out of buffers.
 unset_dont_use {HB1xp67_ASAP7_75t_* HB2xp67_ASAP7_75t_* HB3xp67_ASAP7_75t_* HB4xp67_ASAP7_75t_*}

@@ -4,7 +4,8 @@ set block [ord::get_db_block]
 
 # SETTINGS
 set_routing_layers -signal M2-$::env(TOP_LAYER) -clock M4-$::env(TOP_LAYER)
-set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQx4* DFFASRHQN* DHL* DLL*}
+source $::env(FLOW_DIR)/dont_use.tcl
+set_dont_use $dont_use
 
 # TIE CELLS
 # Synthesis gives each module one tie cell of each kind, which at the top drives the tied-off inputs of two tiles.

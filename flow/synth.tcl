@@ -8,7 +8,7 @@ set libdir $::env(LIB_DIR)
 # Logic maps to LVT alone, so that SLVT comes in only where repair needs it.
 set lvt_libs [lsort [glob $libdir/ss_*_L.lib]]
 set macro_libs $::env(MACRO_LIBS)
-set dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQx4* DFFASRHQN* DHL* DLL*}
+source $::env(FLOW_DIR)/dont_use.tcl
 
 foreach lib [concat $lvt_libs [glob $libdir/ss_*_R.lib]] {
   read_liberty -lib -overwrite $lib
