@@ -50,7 +50,7 @@ set_output_delay {*}$outside -max $outside_max [get_ports {scan_out[*]}]
 set_output_delay {*}$outside -min $outside_min [get_ports {scan_out[*]}]
 
 # SEQUENCER
-set sequencer_inputs [get_ports {seq_block_valid seq_block_count[*] seq_block_k[*] seq_block_passes[*] seq_block_empty seq_ready}]
+set sequencer_inputs [get_ports {seq_block_valid seq_block_count[*] seq_block_k[*] seq_block_empty seq_ready}]
 set sequencer_outputs [get_ports {seq_drained seq_block_done}]
 set_input_delay {*}$outside -max $outside_max $sequencer_inputs
 set_input_delay {*}$outside -min $outside_min $sequencer_inputs

@@ -25,15 +25,15 @@ core is rounded up to whole sites and the die adds 0.54 um on every side.
 level         cells        macros       planned       core                  die
 ============  ===========  ===========  ============  ====================  ====================
 tile          2,310 um2    8,076 um2    54%           98.71 x 194.94 um     99.79 x 196.02 um
-selector      4,173 um2    1,873 um2    52%           59.67 x 194.94 um     60.75 x 196.02 um
+selector      4,141 um2    1,873 um2    52%           59.35 x 194.94 um     60.43 x 196.02 um
 ============  ===========  ===========  ============  ====================  ====================
 
 For the tile the core width is (2,310 + 8,076) / (0.54 x 194.94) = 98.66 um,
-rounded up to 98.71 um. For the selector it is (4,173 + 1,873) / (0.52 x 194.94)
-= 59.64 um, rounded up to 59.67 um. The floorplan stage recomputes these
+rounded up to 98.71 um. For the selector it is (4,141 + 1,873) / (0.52 x 194.94)
+= 59.32 um, rounded up to 59.35 um. The floorplan stage recomputes these
 figures from each new netlist and writes them to its area report. The
-selector's cells came out at 4,173 um2 against the 2,600 um2 that the
-specification estimated, so the selector is about 16 um wider than planned.
+selector's cells came out at 4,141 um2 against the 2,600 um2 that the
+specification estimated, so the selector is about 15 um wider than planned.
 
 The top is as wide as its row, and its outline is recomputed from the
 partitions' abstracts whenever they change. With the outlines above it is
@@ -42,16 +42,16 @@ built as follows.
 ==================  ==========================================  ==========
 part                derivation                                  um
 ==================  ==========================================  ==========
-row                 5.4 + 4 x 99.79 + 60.75 + 4 x 9.72 + 5.4    509.60
-core width          row, rounded up to whole sites (0.054 um)   509.60
-die width           core + 2 x 0.54                             510.68
+row                 5.4 + 4 x 99.79 + 60.43 + 4 x 9.72 + 5.4    509.27
+core width          row, rounded up to whole sites (0.054 um)   509.27
+die width           core + 2 x 0.54                             510.35
 strip               140 rows of 0.27 um, from the die edge      37.80
 die height          37.80 + 196.02 + 4.32                       238.14
 core height         die - 2 x 0.54                              237.06
 ==================  ==========================================  ==========
 
-The top's die is therefore 510.68 x 238.14 um and its core 509.60 x 237.06 um,
-about 35 um wider than the specification's 476 um because of the wider
+The top's die is therefore 510.35 x 238.14 um and its core 509.27 x 237.06 um,
+about 34 um wider than the specification's 476 um because of the wider
 selector. The channels come out between 9.71 and 9.74 um, because each
 partition origin is rounded to the 0.048 um track grid.
 

@@ -8,7 +8,7 @@ of the block in the specification.
 Placement
 ---------
 
-* The block is a hard macro of 510.68 x 238.14 um. Its long south edge abuts the
+* The block is a hard macro of 510.35 x 238.14 um. Its long south edge abuts the
   fabric router, and every signal pin lies on that edge, in the order that the
   floorplan document lists. Nothing enters from the other three edges.
 * The block routes signals up to M7. M8 and M9 carry its power grid, and the

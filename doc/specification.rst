@@ -223,7 +223,7 @@ port                            dir   bits  meaning
 ``bcast_ctrl_last``             in    1     last word of a pass
 ``bcast_ctrl_norm``             in    1     the pass computes norms
 ``bcast_ctrl_pad``              in    1     dimension is D or above: candidate bytes are zero
-``bcast_ctrl_dim``              in    6     dimension index of the word
+``bcast_ctrl_dim``              in    4     dimension index of the word, modulo 16 (its byte in a candidate word)
 ``bcast_ctrl_pass``             in    8     pass index
 ``bcast_ctrl_read``             in    1     candidate read command valid (with or without a word)
 ``bcast_ctrl_read_addr``        in    8     candidate address to read
@@ -317,7 +317,6 @@ port                                   dir   bits  meaning
 ``seq_block_valid``                    in    1     block descriptor valid (one cycle)
 ``seq_block_count``                    in    11    N of the block
 ``seq_block_k``                        in    6     K of the block
-``seq_block_passes``                   in    8     passes of the block
 ``seq_block_empty``                    in    1     no point loaded: all entries invalid
 ``seq_ready``                          in    1     one cycle per block pass whose rows are readable
 ``seq_drained``                        out   1     one cycle per pass whose rows have been read in every tile
@@ -339,8 +338,8 @@ that the four rows of one address land in the selector's input registers in
 the same cycle. An address that holds no point below N is not requested and
 counts as landed with no candidate. ``seq_drained`` pulses when a step's last
 rows have landed. The next step's fetch may overlap the current step's merge.
-The last step of a block is found from N, so ``seq_block_passes`` serves as a
-check only.
+The last step of a block is found from N (``seq_block_count``); the selector
+takes no pass count, which would not hold 256 passes at COLUMNS = 1.
 
 Merge units (``knn_merge``)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -422,7 +421,7 @@ from the rows in the input registers to the registered survivor flags.
 Floorplan
 ---------
 
-The top is a rectangle of 510.68 x 238.14 um whose long south edge abuts the
+The top is a rectangle of 510.35 x 238.14 um whose long south edge abuts the
 fabric router. Every pin sits on that edge, in the router's order: scan at both
 ends, ingress on the west half, clock and reset at the centre and egress east
 of the centre under the selector. A strip 37.8 um deep along the south edge
@@ -437,15 +436,15 @@ level          die                   core                  derivation
 =============  ====================  ====================  =============================================
 tile           99.79 x 196.02 um     98.71 x 194.94 um     2,310 um2 of cells and 8,076 um2 of SRAM at
                                                            54% of the core, at the common row height
-selector       60.75 x 196.02 um     59.67 x 194.94 um     4,173 um2 of cells and 1,873 um2 of register
+selector       60.43 x 196.02 um     59.35 x 194.94 um     4,141 um2 of cells and 1,873 um2 of register
                                                            files at 52%, at the same height
-top            510.68 x 238.14 um    509.60 x 237.06 um    4 tiles, the selector, 4 channels and end
+top            510.35 x 238.14 um    509.27 x 237.06 um    4 tiles, the selector, 4 channels and end
                                                            margins in width; the strip, a partition and
                                                            the north margin in height
 =============  ====================  ====================  =============================================
 
 The plan started from 98 x 196 um for a tile, 45 x 196 um for the selector and
-476 x 238 um for the top. The selector's cells came out at 4,173 um2 against an
+476 x 238 um for the top. The selector's cells came out at 4,141 um2 against an
 estimate of about 2,600 um2, which made it and the top wider. The floorplan
 document derives each figure, and the floorplan stage recomputes the partition
 widths from each new netlist.

@@ -13,7 +13,6 @@ module knn_fetch
   input  logic                   block_valid,
   input  logic [COUNT_WIDTH-1:0] block_count,
   input  logic [K_WIDTH-1:0]     block_k,
-  input  logic [PASS_WIDTH-1:0]  block_passes,
   input  logic                   block_empty,
   output logic                   block_advance,
 
@@ -228,7 +227,5 @@ module knn_fetch
   a_ready_overflow: assert property (@(posedge clk) rst || !ready || ready_count_q != '1);
 
   a_issue_idle: assert property (@(posedge clk) rst || !issue_start || !issuing_q);
-
-  a_pass_count: assert property (@(posedge clk) rst || !issue_start || !step_is_last || next_base_q == 8'(COLUMNS * (int'(block_passes) - 1)));
 
 endmodule

@@ -9,7 +9,6 @@ module knn_sel_queue
   input  logic                   push,
   input  logic [COUNT_WIDTH-1:0] push_count,
   input  logic [K_WIDTH-1:0]     push_k,
-  input  logic [PASS_WIDTH-1:0]  push_passes,
   input  logic                   push_empty,
 
   // FETCH ENGINE
@@ -17,7 +16,6 @@ module knn_sel_queue
   output logic                   fetch_valid,
   output logic [COUNT_WIDTH-1:0] fetch_count,
   output logic [K_WIDTH-1:0]     fetch_k,
-  output logic [PASS_WIDTH-1:0]  fetch_passes,
   output logic                   fetch_empty,
 
   // READ-OUT
@@ -32,7 +30,6 @@ module knn_sel_queue
 
   logic [COUNT_WIDTH-1:0] count_q [DEPTH];
   logic [K_WIDTH-1:0]     k_q [DEPTH];
-  logic [PASS_WIDTH-1:0]  passes_q [DEPTH];
   logic                   empty_q [DEPTH];
   logic [1:0]             write_ptr_q;
   logic [1:0]             fetch_ptr_q;
@@ -63,7 +60,6 @@ module knn_sel_queue
     if (push) begin
       count_q[write_ptr_q[0]] <= push_count;
       k_q[write_ptr_q[0]] <= push_k;
-      passes_q[write_ptr_q[0]] <= push_passes;
       empty_q[write_ptr_q[0]] <= push_empty;
     end
   end
@@ -72,7 +68,6 @@ module knn_sel_queue
   assign fetch_valid = fetch_ptr_q != write_ptr_q;
   assign fetch_count = count_q[fetch_ptr_q[0]];
   assign fetch_k = k_q[fetch_ptr_q[0]];
-  assign fetch_passes = passes_q[fetch_ptr_q[0]];
   assign fetch_empty = empty_q[fetch_ptr_q[0]];
   assign head_valid = head_ptr_q != write_ptr_q;
   assign head_k = k_q[head_ptr_q[0]];

@@ -14,7 +14,6 @@ module knn_selector
   input  logic                   seq_block_valid,
   input  logic [COUNT_WIDTH-1:0] seq_block_count,
   input  logic [K_WIDTH-1:0]     seq_block_k,
-  input  logic [PASS_WIDTH-1:0]  seq_block_passes,
   input  logic                   seq_block_empty,
   input  logic                   seq_ready,
   output logic                   seq_drained,
@@ -59,7 +58,6 @@ module knn_selector
   logic                   block_valid_q;
   logic [COUNT_WIDTH-1:0] block_count_q;
   logic [K_WIDTH-1:0]     block_k_q;
-  logic [PASS_WIDTH-1:0]  block_passes_q;
   logic                   block_empty_q;
   logic                   ready_q;
   logic                   eg_ready_q;
@@ -85,7 +83,6 @@ module knn_selector
   always_ff @(posedge clk) begin
     block_count_q <= seq_block_count;
     block_k_q <= seq_block_k;
-    block_passes_q <= seq_block_passes;
     block_empty_q <= seq_block_empty;
   end
 
@@ -109,7 +106,6 @@ module knn_selector
   logic                   fetch_valid;
   logic [COUNT_WIDTH-1:0] fetch_count;
   logic [K_WIDTH-1:0]     fetch_k;
-  logic [PASS_WIDTH-1:0]  fetch_passes;
   logic                   fetch_empty;
   logic                   fetch_advance;
   logic                   head_valid;
@@ -123,13 +119,11 @@ module knn_selector
     .push          (block_valid_q),
     .push_count    (block_count_q),
     .push_k        (block_k_q),
-    .push_passes   (block_passes_q),
     .push_empty    (block_empty_q),
     .fetch_advance (fetch_advance),
     .fetch_valid   (fetch_valid),
     .fetch_count   (fetch_count),
     .fetch_k       (fetch_k),
-    .fetch_passes  (fetch_passes),
     .fetch_empty   (fetch_empty),
     .head_pop      (head_pop),
     .head_valid    (head_valid),
@@ -161,7 +155,6 @@ module knn_selector
     .block_valid   (fetch_valid),
     .block_count   (fetch_count),
     .block_k       (fetch_k),
-    .block_passes  (fetch_passes),
     .block_empty   (fetch_empty),
     .block_advance (fetch_advance),
     .far_request   (far_request),

@@ -33,7 +33,6 @@ module knn_sequencer
   output logic                   seq_block_valid,
   output logic [COUNT_WIDTH-1:0] seq_block_count,
   output logic [K_WIDTH-1:0]     seq_block_k,
-  output logic [PASS_WIDTH-1:0]  seq_block_passes,
   output logic                   seq_block_empty,
   output logic                   seq_ready,
   input  logic                   seq_drained,
@@ -285,7 +284,6 @@ module knn_sequencer
     if (descriptor_send) begin
       seq_block_count <= config_count;
       seq_block_k <= config_k;
-      seq_block_passes <= empty_block ? '0 : config_passes[PASS_WIDTH-1:0];
       seq_block_empty <= empty_block;
     end
   end

@@ -24,7 +24,7 @@ module knn_tile
   input  logic                 bcast_ctrl_pad,
   /* verilator lint_off UNUSEDSIGNAL */
   // Only the byte within the word is needed, because segments arrive in order.
-  input  logic [5:0]           bcast_ctrl_dim,
+  input  logic [3:0]           bcast_ctrl_dim,
   /* verilator lint_on UNUSEDSIGNAL */
   input  logic [7:0]           bcast_ctrl_pass,
   input  logic                 bcast_ctrl_read,
@@ -110,7 +110,7 @@ module knn_tile
     bcast_last_q <= bcast_ctrl_last;
     bcast_norm_q <= bcast_ctrl_norm;
     bcast_pad_q <= bcast_ctrl_pad;
-    bcast_byte_q <= bcast_ctrl_dim[3:0];
+    bcast_byte_q <= bcast_ctrl_dim;
     bcast_pass_q <= bcast_ctrl_pass;
     bcast_read_addr_q <= bcast_ctrl_read_addr;
     bcast_read_word_q <= bcast_ctrl_read_word;

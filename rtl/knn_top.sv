@@ -108,7 +108,6 @@ module knn_top
   logic                   seq_block_valid;
   logic [COUNT_WIDTH-1:0] seq_block_count;
   logic [K_WIDTH-1:0]     seq_block_k;
-  logic [PASS_WIDTH-1:0]  seq_block_passes;
   logic                   seq_block_empty;
   logic                   seq_ready;
   logic                   seq_drained;
@@ -143,7 +142,6 @@ module knn_top
     .seq_block_valid  (seq_block_valid),
     .seq_block_count  (seq_block_count),
     .seq_block_k      (seq_block_k),
-    .seq_block_passes (seq_block_passes),
     .seq_block_empty  (seq_block_empty),
     .seq_ready        (seq_ready),
     .seq_drained      (seq_drained),
@@ -351,7 +349,7 @@ module knn_top
     .bcast_ctrl_last        (tile_last[0]),
     .bcast_ctrl_norm        (tile_norm[0]),
     .bcast_ctrl_pad         (tile_pad[0]),
-    .bcast_ctrl_dim         (tile_dim[0]),
+    .bcast_ctrl_dim         (tile_dim[0][3:0]),
     .bcast_ctrl_pass        (tile_pass[0]),
     .bcast_ctrl_read        (tile_read[0]),
     .bcast_ctrl_read_addr   (tile_read_addr[0]),
@@ -389,7 +387,7 @@ module knn_top
     .bcast_ctrl_last        (tile_last[1]),
     .bcast_ctrl_norm        (tile_norm[1]),
     .bcast_ctrl_pad         (tile_pad[1]),
-    .bcast_ctrl_dim         (tile_dim[1]),
+    .bcast_ctrl_dim         (tile_dim[1][3:0]),
     .bcast_ctrl_pass        (tile_pass[1]),
     .bcast_ctrl_read        (tile_read[1]),
     .bcast_ctrl_read_addr   (tile_read_addr[1]),
@@ -425,7 +423,7 @@ module knn_top
     .bcast_ctrl_last        (tile_last[2]),
     .bcast_ctrl_norm        (tile_norm[2]),
     .bcast_ctrl_pad         (tile_pad[2]),
-    .bcast_ctrl_dim         (tile_dim[2]),
+    .bcast_ctrl_dim         (tile_dim[2][3:0]),
     .bcast_ctrl_pass        (tile_pass[2]),
     .bcast_ctrl_read        (tile_read[2]),
     .bcast_ctrl_read_addr   (tile_read_addr[2]),
@@ -461,7 +459,7 @@ module knn_top
     .bcast_ctrl_last        (tile_last[3]),
     .bcast_ctrl_norm        (tile_norm[3]),
     .bcast_ctrl_pad         (tile_pad[3]),
-    .bcast_ctrl_dim         (tile_dim[3]),
+    .bcast_ctrl_dim         (tile_dim[3][3:0]),
     .bcast_ctrl_pass        (tile_pass[3]),
     .bcast_ctrl_read        (tile_read[3]),
     .bcast_ctrl_read_addr   (tile_read_addr[3]),
@@ -493,7 +491,6 @@ module knn_top
     .seq_block_valid  (seq_block_valid),
     .seq_block_count  (seq_block_count),
     .seq_block_k      (seq_block_k),
-    .seq_block_passes (seq_block_passes),
     .seq_block_empty  (seq_block_empty),
     .seq_ready        (seq_ready),
     .seq_drained      (seq_drained),

@@ -16,7 +16,7 @@ place_row east [concat req3_valid [bits req3_addr 8] row3_valid [bits row3_data 
 # Sequencer ports to the west of the clock and egress to the east, towards the top's egress.
 set south_pitch 0.096
 set sequencer_pins [concat scan_in\[0\] scan_out\[0\] rst_n seq_block_valid [bits seq_block_count 11] \
-  [bits seq_block_k 6] [bits seq_block_passes 8] seq_block_empty seq_ready seq_drained seq_block_done]
+  [bits seq_block_k 6] seq_block_empty seq_ready seq_drained seq_block_done]
 set egress_pins [concat eg_valid eg_ready eg_last [bits eg_data 128] scan_en scan_in\[1\] scan_out\[1\]]
 set x [expr {$die_left + 4.0}]
 set x [place_row south $sequencer_pins $x $south_pitch]

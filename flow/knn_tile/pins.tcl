@@ -18,7 +18,7 @@ place_row west [concat ft_req_out_valid [bits ft_req_out_addr 8] ft_row_in_valid
 set south_pitch 0.096
 set load_pins [concat scan_in\[0\] scan_out\[0\] rst_n load_valid [bits load_word 2] [bits load_addr 8] [bits load_data 128]]
 set broadcast_pins [concat bcast_valid bcast_ctrl_first bcast_ctrl_last bcast_ctrl_norm bcast_ctrl_pad \
-  [bits bcast_ctrl_dim 6] [bits bcast_ctrl_pass 8] bcast_ctrl_read [bits bcast_ctrl_read_addr 8] \
+  [bits bcast_ctrl_dim 4] [bits bcast_ctrl_pass 8] bcast_ctrl_read [bits bcast_ctrl_read_addr 8] \
   [bits bcast_ctrl_read_word 2] [bits bcast_ctrl_read_column 2] [bits bcast_data 64] scan_en scan_in\[1\] scan_out\[1\]]
 set x [expr {$die_left + 14.0}]
 set x [place_row south $load_pins $x $south_pitch]
