@@ -67,10 +67,11 @@ $(BUILD)/%/1_synth.v: $(BUILD)/%/synth.hash | $(LIB_FILES)
 
 # PHYSICAL STAGES
 # Each stage reads the previous checkpoint and writes its own.
+# The partitions' views come from their placement up to the top's placement, and from their routed layout after it.
 define stage
-$(BUILD)/%/$(1).hash: $(BUILD)/%/$(2) FORCE
+$(BUILD)/%/$(1).hash: $(BUILD)/%/$(2) $$$$(call $(or $(5),ABSTRACT_VIEWS),$$$$(PARTITIONS_$$$$*)) FORCE
 	@$(STAMP) $$@ "$(THREADS) $$(TOP_LAYER_$$*)" $(BUILD)/$$*/$(2) flow/platform.tcl flow/dont_use.tcl flow/$(1).tcl $$(wildcard $(4)) \
-		constraints/$$*.sdc $$(call ABSTRACT_VIEWS,$$(PARTITIONS_$$*))
+		constraints/$$*.sdc $$(call $(or $(5),ABSTRACT_VIEWS),$$(PARTITIONS_$$*))
 
 $(BUILD)/%/$(3): $(BUILD)/%/$(1).hash
 	@echo "== $(1) $$*"
@@ -169,6 +170,8 @@ clean:
 -include tb/bench.mk
 -include flow/backend.mk
 -include scripts/checks.mk
+-include scripts/reports.mk
+-include scripts/plan.mk
 
 # LANDING CHECKS
 .PHONY: ci

@@ -22,3 +22,21 @@ write_timing_model -library_name ${level}_$view -cell_name $level ${level}_$view
 if {$corner eq "ss"} {
   write_abstract_lef -bloat_occupied_layers $level.lef
 }
+
+# CLOCK LATENCY
+# The mean arrival at the block's registers, which the top's tree allows for at the clock pin.
+set total 0.0
+set count 0
+dict for {pin corners} [dict get [::clock_arrival::latencies] clk] {
+  dict for {scene seconds} $corners {
+    set total [expr {$total + $seconds}]
+    incr count
+  }
+}
+if {$count == 0} {
+  error "no register clock arrivals in $level"
+}
+set report [open ${level}_$view.latency w]
+puts $report "mean_arrival_ps [format %.1f [expr {1e12 * $total / $count}]]"
+puts $report "registers $count"
+close $report

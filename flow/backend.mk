@@ -1,13 +1,16 @@
 .PHONY: cts-tile route-tile final-tile gds-tile report-tile signoff-tile abstract-final-tile
+.PHONY: cts-top route-top final-top gds-top report-top signoff-top bump-sources
 .PHONY: cts-selector route-selector final-selector gds-selector report-selector signoff-selector abstract-final-selector
 
 # BACK-END STAGES
 # The same checkpoint convention as the front end. From the clock tree on, each session loads SS and FF together.
-$(eval $(call stage,cts,5_place.odb,6_1_cts.odb,flow/corners.tcl))
-$(eval $(call stage,global_route,6_1_cts.odb,6_2_grt.odb,flow/corners.tcl))
-$(eval $(call stage,route,6_2_grt.odb,6_3_route.odb,flow/corners.tcl))
-$(eval $(call stage,finish,6_3_route.odb,6_final.odb,flow/corners.tcl))
-$(eval $(call stage,report,6_final.odb,6_report.timing,flow/corners.tcl))
+# The ECO stage repairs what extraction shows on the routed database, and routes the nets it touched.
+$(eval $(call stage,cts,5_place.odb,6_1_cts.odb,flow/corners.tcl flow/$$*/cts.tcl,FINAL_VIEWS))
+$(eval $(call stage,global_route,6_1_cts.odb,6_2_grt.odb,flow/corners.tcl,FINAL_VIEWS))
+$(eval $(call stage,route,6_2_grt.odb,6_3_route.odb,flow/corners.tcl,FINAL_VIEWS))
+$(eval $(call stage,eco,6_3_route.odb,6_4_eco.odb,flow/corners.tcl,FINAL_VIEWS))
+$(eval $(call stage,finish,6_4_eco.odb,6_final.odb,flow/corners.tcl,FINAL_VIEWS))
+$(eval $(call stage,report,6_final.odb,6_report.timing,flow/corners.tcl,FINAL_VIEWS))
 
 # STREAM
 # The DEF is written beside the final database, and each fake SRAM stays an empty cell because the kit has no layout
@@ -16,27 +19,42 @@ CELL_LEFS = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
 	$(foreach vt,L R SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
 CELL_GDS = $(foreach vt,L R SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
 
-$(BUILD)/%/6_final.gds: $(BUILD)/%/6_final.odb flow/gds.py
+# The top's DEF takes the partitions from their routed abstracts, whose cells are then filled from their own GDS.
+$(BUILD)/%/6_final.gds: $(BUILD)/%/6_final.odb flow/gds.py $$(foreach p,$$(PARTITIONS_$$*),$(BUILD)/$$(p)/6_final.gds)
 	@echo "== gds $*"
 	cd $(@D) && klayout -zz -r $(FLOW_DIR)/gds.py -rd design=$* -rd def_file=6_final.def \
 		-rd tech_file=$(PLATFORM_DIR)/KLayout/asap7.lyt -rd out_file=6_final.gds \
-		-rd lef_files="$(CELL_LEFS) $(foreach m,$(MACROS_$*),$(PLATFORM_DIR)/lef/$(m).lef)" \
-		-rd gds_files="$(CELL_GDS)" > 6_final_gds.log 2>&1 || (cat 6_final_gds.log; exit 1)
+		-rd lef_files="$(CELL_LEFS) $(foreach m,$(MACROS_$*),$(PLATFORM_DIR)/lef/$(m).lef) \
+			$(foreach p,$(PARTITIONS_$*),$(CURDIR)/$(BUILD)/$(p)/final/$(p).lef)" \
+		-rd gds_files="$(CELL_GDS)" \
+		-rd block_gds="$(foreach p,$(PARTITIONS_$*),$(CURDIR)/$(BUILD)/$(p)/6_final.gds)" > 6_final_gds.log 2>&1 || \
+		(cat 6_final_gds.log; exit 1)
 	@tail -1 $(@D)/6_final_gds.log
 
 # ABSTRACTS OF THE ROUTED PARTITION
-# The same views as from placement, now with the built tree and extracted parasitics, one session a corner.
-$(BUILD)/%/abstract_final.done: $(BUILD)/%/6_final.odb flow/abstract_final.tcl flow/platform.tcl
+# The same views as from placement, now with the built tree and extracted parasitics, one session a corner, in a
+# folder of their own so that the top's placement keeps the views it was built with.
+FINAL_VIEWS = $(foreach p,$(1),$(BUILD)/$(p)/final/$(p).lef \
+	$(foreach v,slow fast typical,$(BUILD)/$(p)/final/$(p)_$(v).lib $(BUILD)/$(p)/final/$(p)_$(v).latency))
+$(call FINAL_VIEWS,knn_tile): $(BUILD)/knn_tile/final/abstract.done
+$(call FINAL_VIEWS,knn_selector): $(BUILD)/knn_selector/final/abstract.done
+
+$(BUILD)/%/final/views.hash: $(BUILD)/%/6_final.odb FORCE
+	@$(STAMP) $@ "$(THREADS)" $(BUILD)/$*/6_final.odb flow/abstract_final.tcl flow/platform.tcl constraints/$*.sdc
+
+$(BUILD)/%/final/abstract.done: $(BUILD)/%/final/views.hash
 	@echo "== abstract of the routed $*"
 	cd $(@D) && for corner in ss ff tt; do \
-		LEVEL=$* INPUT=6_final.odb CORNER=$$corner ROOT=$(CURDIR) MACROS="$(MACROS_$*)" PARTITIONS="" \
-		openroad -no_init -exit -threads $(THREADS) -log abstract_final_$$corner.log $(FLOW_DIR)/abstract_final.tcl \
+		LEVEL=$* INPUT=../6_final.odb CORNER=$$corner ROOT=$(CURDIR) MACROS="$(MACROS_$*)" PARTITIONS="" \
+		openroad -no_init -exit -threads $(THREADS) -log abstract_$$corner.log $(FLOW_DIR)/abstract_final.tcl \
 		|| exit 1; \
+		$(CURDIR)/scripts/check_log.sh abstract_$$corner.log || exit 1; \
 	done
 	touch $@
 
 # SIGN-OFF
-$(BUILD)/signoff/%/report.json: $(BUILD)/%/6_final.gds FORCE
+# The top's run reads the partitions' runs, so they go first.
+$(BUILD)/signoff/%/report.json: $(BUILD)/%/6_final.gds $$(foreach p,$$(PARTITIONS_$$*),$(BUILD)/signoff/$$(p)/report.json) FORCE
 	signoff run signoff/$*.toml -j $(THREADS) --out $(BUILD)/signoff/$* || true
 
 # LEVELS
@@ -46,11 +64,32 @@ final-tile: $(BUILD)/knn_tile/6_final.odb
 gds-tile: $(BUILD)/knn_tile/6_final.gds
 report-tile: $(BUILD)/knn_tile/6_report.timing
 signoff-tile: $(BUILD)/signoff/knn_tile/report.json
-abstract-final-tile: $(BUILD)/knn_tile/abstract_final.done
+abstract-final-tile: $(BUILD)/knn_tile/final/abstract.done
 cts-selector: $(BUILD)/knn_selector/6_1_cts.odb
 route-selector: $(BUILD)/knn_selector/6_3_route.odb
 final-selector: $(BUILD)/knn_selector/6_final.odb
 gds-selector: $(BUILD)/knn_selector/6_final.gds
 report-selector: $(BUILD)/knn_selector/6_report.timing
 signoff-selector: $(BUILD)/signoff/knn_selector/report.json
-abstract-final-selector: $(BUILD)/knn_selector/abstract_final.done
+abstract-final-selector: $(BUILD)/knn_selector/final/abstract.done
+cts-top: $(BUILD)/knn_top/6_1_cts.odb
+route-top: $(BUILD)/knn_top/6_3_route.odb
+final-top: $(BUILD)/knn_top/6_final.odb
+gds-top: $(BUILD)/knn_top/6_final.gds
+report-top: $(BUILD)/knn_top/6_report.timing
+signoff-top: $(BUILD)/signoff/knn_top/report.json
+
+# BUMPS
+# The feed points of the top's IR analysis follow its M9 straps, and are written into its sign-off configuration.
+bump-sources: $(BUILD)/knn_top/4_pdn.odb
+	openroad -no_init -exit -python scripts/bump_sources.py $< signoff/knn_top.toml
+
+# EVERY LEVEL
+# signoff rebuilds each level to GDS and runs the sign-off command on it, the partitions first. handoff adds the
+# project's own reports on the signed-off layout.
+.PHONY: signoff handoff
+signoff: signoff-tile signoff-selector signoff-top
+	@for level in knn_tile knn_selector knn_top; do \
+		$(PYTHON) -c 'import json, sys; print(sys.argv[2], json.load(open(sys.argv[1]))["verdict"])' \
+			$(BUILD)/signoff/$$level/report.json $$level; \
+	done

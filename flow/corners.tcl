@@ -19,6 +19,9 @@ foreach {corner prefix} {slow ss fast ff} {
   foreach macro $::env(MACROS) {
     read_liberty -corner $corner $platform/lib/NLDM/$macro.lib
   }
+  foreach partition $::env(PARTITIONS) {
+    read_liberty -corner $corner $root/build/$partition/final/${partition}_$corner.lib
+  }
 }
 
 # CHECKPOINT

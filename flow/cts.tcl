@@ -3,7 +3,9 @@ source $::env(FLOW_DIR)/corners.tcl
 # SRAM CLOCK PINS
 # The tree builder gives macros a tree of their own, which was clocked well apart from the registers. The SRAM clock
 # pins are taken off their nets for the build and joined afterwards to the nearest leaf that clocks flops.
+# A partition's pin is joined by the level's own steps instead.
 set sram_clocks {}
+set partition_clocks {}
 foreach inst [$block getInsts] {
   if {![[$inst getMaster] isBlock]} {
     continue
@@ -11,7 +13,11 @@ foreach inst [$block getInsts] {
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]
     if {$net ne "NULL" && [[$iterm getMTerm] getName] in {clk rclk wclk}} {
-      lappend sram_clocks [list $iterm [$net getName]]
+      if {[[$inst getMaster] getName] in $::env(PARTITIONS)} {
+        lappend partition_clocks [list $iterm [$net getName]]
+      } else {
+        lappend sram_clocks [list $iterm [$net getName]]
+      }
       $iterm disconnect
     }
   }
@@ -75,6 +81,11 @@ foreach entry $sram_clocks {
   }
   $iterm connect $nearest
   puts "[[$iterm getInst] getName]/[[$iterm getMTerm] getName] on [$nearest getName]"
+}
+
+# LEVEL STEPS
+if {[file exists $::env(FLOW_DIR)/$level/cts.tcl]} {
+  source $::env(FLOW_DIR)/$level/cts.tcl
 }
 
 # PORT BUDGETS

@@ -29,6 +29,22 @@ for cell in layout.each_cell():
 for path in gds_files.split():
     layout.read(path)
 
+# PARTITIONS
+# A partition's own GDS fills its empty cell. Standard cells that it shares with the top keep the kit's layout.
+blocks = globals().get("block_gds", "").split()
+block_options = pya.LoadLayoutOptions()
+block_options.cell_conflict_resolution = pya.LoadLayoutOptions.SkipNewCell
+for path in blocks:
+    reader = pya.Layout()
+    reader.read(path)
+    name = reader.top_cell().name
+    if not layout.has_cell(name):
+        print(f"[ERROR] the DEF places no {name}")
+        sys.exit(1)
+    layout.cell(name).ghost_cell = True
+    layout.read(path, block_options)
+    print(f"[INFO] {name} from {path}")
+
 result = pya.Layout()
 result.dbu = layout.dbu
 result.create_cell(design).copy_tree(top)

@@ -4,7 +4,7 @@ source $::env(FLOW_DIR)/corners.tcl
 detailed_route \
   -output_drc 6_3_route_drc.rpt \
   -output_maze 6_3_route_maze.log \
-  -droute_end_iter 64 \
+  -droute_end_iter 20 \
   -verbose 1
 
 # ASAP7's technology LEF has no antenna rules, so this only confirms that nothing is reported.
