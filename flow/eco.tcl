@@ -86,13 +86,20 @@ dict for {name net} $touched {
 }
 puts "nets routed again: [dict size $touched]"
 global_route -end_incremental -congestion_report_file 6_4_eco_congestion.rpt
-detailed_route \
-  -output_drc 6_4_eco_drc.rpt \
-  -droute_end_iter 20 \
-  -verbose 1
 
+# The router runs again only if there is something to route or to mend.
+set source [open 6_3_route.drc]
+regexp {router_violations (\d+)} [read $source] -> violations
+close $source
+if {[dict size $touched] || $violations} {
+  detailed_route \
+    -output_drc 6_4_eco_drc.rpt \
+    -droute_end_iter 20 \
+    -verbose 1
+  set violations [detailed_route_num_drvs]
+}
 set report [open 6_4_eco.drc w]
-puts $report "router_violations [detailed_route_num_drvs]"
+puts $report "router_violations $violations"
 close $report
 
 write_db $::env(OUTPUT)
