@@ -14,17 +14,22 @@ proc bits {name width} {
   return $names
 }
 
-# Places pins in list order along one edge, from start upwards or eastwards, each centred on a track.
+# Places pins in list order along one edge, from start upwards or eastwards, each centred on a track. A pin's
+# location is its centre, so it is set half a pin length in from the edge to keep the whole shape inside the die.
 proc place_row {edge names start pitch} {
   global die_left die_right die_bottom
   set offset 0.012
   set track 0.048
+  set depth 0.048
   set position [expr {$offset + ceil(($start - $offset) / $track) * $track}]
   foreach name $names {
     switch $edge {
-      west { place_pin -pin_name $name -layer M4 -location [list $die_left $position] -pin_size {0.096 0.024} }
-      east { place_pin -pin_name $name -layer M4 -location [list $die_right $position] -pin_size {0.096 0.024} }
-      south { place_pin -pin_name $name -layer M5 -location [list $position $die_bottom] -pin_size {0.024 0.096} }
+      west { place_pin -pin_name $name -layer M4 -location [list [expr {$die_left + $depth}] $position] \
+        -pin_size {0.096 0.024} }
+      east { place_pin -pin_name $name -layer M4 -location [list [expr {$die_right - $depth}] $position] \
+        -pin_size {0.096 0.024} }
+      south { place_pin -pin_name $name -layer M5 -location [list $position [expr {$die_bottom + $depth}]] \
+        -pin_size {0.024 0.096} }
     }
     set position [expr {$position + $pitch}]
   }

@@ -1,13 +1,19 @@
 # PARTITIONS
-# Tiles 2 and 3 are mirrored, so that every tile's inner edge faces the selector. Origins sit on the 0.048 um grid
-# of the M4 and M5 tracks, which keeps each partition's pins on the top's tracks.
+# Tiles 2 and 3 are mirrored, so that every tile's inner edge faces the selector. The partitions' M4 and M5 tracks
+# must fall on the top's, which lie 0.012 um past every multiple of 0.048 um. A partition at R0 therefore has its
+# origin on that multiple, and a mirrored one has its right edge half a track past it.
 set track 0.048
 set x [expr {$edge}]
-set y $strip
+set y [expr {ceil($strip / $track) * $track}]
 foreach {name orientation width} [list \
     u_tile0 R0 $tile_width u_tile1 R0 $tile_width u_selector R0 $selector_width \
     u_tile2 MY $tile_width u_tile3 MY $tile_width] {
-  set x [expr {round($x / $track) * $track}]
+  if {$orientation eq "MY"} {
+    set right [expr {round(($x + $width - $track / 2) / $track) * $track + $track / 2}]
+    set x [expr {$right - $width}]
+  } else {
+    set x [expr {round($x / $track) * $track}]
+  }
   place_macro -macro_name $name -location [list $x $y] -orientation $orientation -exact
   set x [expr {$x + $width + $channel}]
 }
