@@ -1,0 +1,87 @@
+BUILD ?= build
+PYTHON ?= python3
+REPORTS_DIR := $(BUILD)/reports
+REPORTS_THREADS := 4
+CLOCK_LEVELS := knn_tile knn_selector knn_top
+CLOCK_CORNERS := ss ff
+CLOCK_DB ?= 6_final.odb
+SIGNOFF_DIR ?= $(BUILD)/signoff
+
+.PHONY: clock-report clock-report-fails flat-timing flat-timing-fails
+
+# CLOCK ARRIVAL
+# Databases are read where the flow left them and never rebuilt from here. The top's report reads the partitions'
+# reports of the same corner, so they are made first.
+CLOCK_RUN = LEVEL=$(1) CORNER=$(2) INPUT=$(3) REPORTS=$(4) ROOT=$(CURDIR) MACROS="$(MACROS_$(1))" \
+	PARTITIONS="$(PARTITIONS_$(1))" openroad -no_init -exit -threads $(REPORTS_THREADS) scripts/clock_report.tcl
+
+define clock_report
+$(REPORTS_DIR)/clock_$(1)_$(2).txt: $(foreach partition,$(PARTITIONS_$(1)),$(REPORTS_DIR)/clock_$(partition)_$(2).txt) FORCE
+	@mkdir -p $$(@D)
+	@rm -f $$@
+	@echo "== clock report $(1) $(2)"
+	@$$(call CLOCK_RUN,$(1),$(2),$(BUILD)/$(1)/$(CLOCK_DB),$(REPORTS_DIR)) > $(REPORTS_DIR)/clock_$(1)_$(2).log 2>&1 || \
+		{ tail -5 $(REPORTS_DIR)/clock_$(1)_$(2).log; exit 1; }
+endef
+$(foreach level,$(CLOCK_LEVELS),$(foreach corner,$(CLOCK_CORNERS),$(eval $(call clock_report,$(level),$(corner)))))
+
+clock-report: $(foreach level,$(CLOCK_LEVELS),$(foreach corner,$(CLOCK_CORNERS),$(REPORTS_DIR)/clock_$(level)_$(corner).txt))
+	@for corner in $(CLOCK_CORNERS); do for level in $(CLOCK_LEVELS); do \
+		sed -n '/^Clock arrival/,$$p' $(REPORTS_DIR)/clock_$${level}_$$corner.txt; echo; done; done
+
+# The bad tile has the registers of one tree leaf on the clock port's net, and the top is read with no partition
+# report beside it. Both runs must fail.
+CLOCK_BAD := $(BUILD)/tests/bad_clock
+
+clock-report-fails:
+	@rm -rf $(CLOCK_BAD) && mkdir -p $(CLOCK_BAD)/empty
+	INPUT=$(BUILD)/knn_tile/$(CLOCK_DB) OUTPUT=$(CLOCK_BAD)/knn_tile.odb \
+		openroad -no_init -exit -log $(CLOCK_BAD)/bad_clock_tree.log tests/cases/bad_clock_tree.tcl > /dev/null
+	@if $(call CLOCK_RUN,knn_tile,ss,$(CLOCK_BAD)/knn_tile.odb,$(CLOCK_BAD)) > $(CLOCK_BAD)/tile.log 2>&1; then \
+		echo "clock_report passed a tile with part of its tree missing"; exit 1; fi
+	@grep 'Error' $(CLOCK_BAD)/tile.log
+	@if $(call CLOCK_RUN,knn_top,ss,$(BUILD)/knn_top/$(CLOCK_DB),$(CLOCK_BAD)/empty) > $(CLOCK_BAD)/top.log 2>&1; then \
+		echo "clock_report passed a top without the partitions' reports"; exit 1; fi
+	@grep 'Error' $(CLOCK_BAD)/top.log
+	@grep -q 'registers sit on a clock port' $(CLOCK_BAD)/tile.log && \
+		grep -q 'clock_knn_tile_ss.txt is missing' $(CLOCK_BAD)/top.log && \
+		echo "clock_report failed the broken tree and the missing partition report, as it must"
+
+# FLAT TIMING
+# The netlists and parasitics of every level come from its sign-off run. One session a corner, both modes in it.
+FLAT_MACROS := $(sort $(MACROS_knn_top) $(foreach partition,$(PARTITIONS_knn_top),$(MACROS_$(partition))))
+FLAT_RUN = SIGNOFF_DIR=$(1) CORNER=$(2) OUTPUT=$(3) ROOT=$(CURDIR) MACROS="$(FLAT_MACROS)" \
+	PARTITIONS="$(PARTITIONS_knn_top)" sta -no_init -no_splash -threads $(REPORTS_THREADS) -exit scripts/flat_timing.tcl
+
+flat-timing:
+	@mkdir -p $(REPORTS_DIR)
+	@rm -f $(REPORTS_DIR)/flat_timing.txt
+	@for corner in slow fast; do \
+		echo "== flat timing $$corner"; \
+		$(call FLAT_RUN,$(SIGNOFF_DIR),$$corner,$(REPORTS_DIR)/flat_timing_$$corner.txt) \
+			> $(REPORTS_DIR)/flat_timing_$$corner.log 2>&1 || { tail -20 $(REPORTS_DIR)/flat_timing_$$corner.log; exit 1; }; \
+	done
+	@cat $(REPORTS_DIR)/flat_timing_slow.txt $(REPORTS_DIR)/flat_timing_fast.txt > $(REPORTS_DIR)/flat_timing.txt.tmp
+	@echo >> $(REPORTS_DIR)/flat_timing.txt.tmp
+	@cat $(REPORTS_DIR)/flat_timing_slow.paths $(REPORTS_DIR)/flat_timing_fast.paths >> $(REPORTS_DIR)/flat_timing.txt.tmp
+	@mv $(REPORTS_DIR)/flat_timing.txt.tmp $(REPORTS_DIR)/flat_timing.txt
+	@cat $(REPORTS_DIR)/flat_timing_slow.txt $(REPORTS_DIR)/flat_timing_fast.txt
+	@awk '$$1 ~ /_(wns|hold)_ps$$/ && $$2 < 0 { print "flat timing misses: " $$0; missed = 1 } \
+		END { if (missed) exit 1; print "flat timing holds in both modes at both corners" }' \
+		$(REPORTS_DIR)/flat_timing_slow.txt $(REPORTS_DIR)/flat_timing_fast.txt
+
+# One copy of the sign-off outputs has a loaded net left out of the tile's parasitics, another has no selector
+# netlist. Both runs must fail.
+FLAT_BAD := $(BUILD)/tests/bad_flat
+
+flat-timing-fails:
+	$(PYTHON) tests/cases/bad_flat_signoff.py $(SIGNOFF_DIR) $(FLAT_BAD)
+	@if $(call FLAT_RUN,$(FLAT_BAD)/gap,slow,$(FLAT_BAD)/gap.txt) > $(FLAT_BAD)/gap.log 2>&1; then \
+		echo "flat_timing passed parasitics with a net missing"; exit 1; fi
+	@grep -A4 'unannotated_nets' $(FLAT_BAD)/gap.log
+	@if $(call FLAT_RUN,$(FLAT_BAD)/no_selector,slow,$(FLAT_BAD)/no_selector.txt) > $(FLAT_BAD)/no_selector.log 2>&1; \
+		then echo "flat_timing passed a design without the selector netlist"; exit 1; fi
+	@grep 'Error' $(FLAT_BAD)/no_selector.log
+	@grep -q 'loaded nets are not annotated in full' $(FLAT_BAD)/gap.log && \
+		grep -q 'knn_selector/layout/final.v is missing' $(FLAT_BAD)/no_selector.log && \
+		echo "flat_timing failed the missing parasitics and the missing netlist, as it must"
