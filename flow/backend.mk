@@ -93,3 +93,8 @@ signoff: signoff-tile signoff-selector signoff-top
 		$(PYTHON) -c 'import json, sys; print(sys.argv[2], json.load(open(sys.argv[1]))["verdict"])' \
 			$(BUILD)/signoff/$$level/report.json $$level; \
 	done
+
+handoff: signoff
+	@status=0; for target in clock-report flat-timing bus-plan plan-checks scan-sim; do \
+		$(MAKE) --no-print-directory $$target || status=1; \
+	done; exit $$status

@@ -13,10 +13,11 @@ foreach port {TIELOx1_ASAP7_75t_L/L TIEHIx1_ASAP7_75t_L/H} {
   repair_tie_fanout -separation 0.5 [lindex [get_lib_pins */$port] 0]
 }
 
-# ELECTRICAL REPAIR
-# Case analysis holds the scan enable in func, and repair leaves a constant net alone. The enable is freed for the
-# repair, so that it gets its buffer tree, and held again for the timing below.
+# PORT BUFFERS AND ELECTRICAL REPAIR
+# Case analysis holds the scan enable in func, and both commands leave a constant net alone. The enable is freed
+# for them, so that it gets its port buffer and its tree, and held again for the timing below.
 unset_case_analysis [get_ports scan_en]
+buffer_ports -inputs -outputs
 estimate_parasitics -placement
 repair_design
 set_case_analysis 0 [get_ports scan_en]

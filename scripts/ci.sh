@@ -39,6 +39,9 @@ step scan make scan-sim SCAN_LEVELS="knn_tile knn_selector"
 step scan-fails make scan-sim-fails
 step reset-x make reset-x
 step reset-x-fails make reset-x-fails
+step utilization make check-utilization
+step utilization-fails make util-fails
+step slvt-fails make check-vt-fails
 
 echo "ci: ${passed} passed, ${failed} failed"
 if [ "$failed" -ne 0 ]; then
