@@ -27,6 +27,28 @@ set before [placement]
 # Margins are those of sign-off's own extraction, plus a few ps for the wires that the change moves.
 set hold_margin 5
 global_route -start_incremental
+
+# Hold repair at the clock tree put chains of the largest delay cells on some port paths, which then miss setup with
+# routed wires. Each delay cell on a failing setup path becomes the smallest one, and hold repair below adds back
+# what hold still needs.
+set smallest {}
+foreach path [find_timing_paths -path_delay max -group_path_count 500 -slack_max 5] {
+  foreach point [get_property $path points] {
+    set pin [get_property $point pin]
+    if {[sta::Pin_is_top_level_port $pin]} {
+      continue
+    }
+    set cell [get_cells -of_objects $pin]
+    set master [get_property $cell ref_name]
+    if {[regexp {^HB[234]xp67_ASAP7_75t_(\w+)$} $master -> vt]} {
+      dict set smallest [get_full_name $cell] HB1xp67_ASAP7_75t_$vt
+    }
+  }
+}
+dict for {name master} $smallest {
+  replace_cell [get_cells $name] [lindex [get_lib_cells */$master] 0]
+}
+puts "delay cells made smallest: [dict size $smallest]"
 repair_timing -setup -hold -setup_margin 5 -hold_margin $hold_margin -verbose
 
 # Repair leaves a register that an input port drives directly, so it gets a delay cell in front of its D pin.
