@@ -2,8 +2,10 @@ Partition budgets
 =================
 
 Every port of a tile and of the selector is registered inside the partition.
-Inputs go straight to an input register and outputs come straight from an
-output register, and the feedthroughs pass through exactly one register. A
+Inputs go through a port buffer to an input register and outputs come from an
+output register through a port buffer, and the feedthroughs pass through
+exactly one register. The port buffers are added at placement, since
+sign-off wants a buffer at every port that switches. A
 path that crosses a partition boundary therefore starts and ends at registers,
 and it has three parts: the wire inside the launching level, the wire and any
 station at the top, and the wire inside the capturing level.
