@@ -23,7 +23,7 @@ module knn_sequencer
   output logic                   ctrl_last,
   output logic                   ctrl_norm,
   output logic                   ctrl_pad,
-  output logic [5:0]             ctrl_dim,
+  output logic [3:0]             ctrl_dim,
   output logic [PASS_WIDTH-1:0]  ctrl_pass,
   output logic                   ctrl_read,
   output logic [7:0]             ctrl_read_addr,
@@ -231,7 +231,7 @@ module knn_sequencer
   assign ctrl_last = slot[DATA_STAGE].last;
   assign ctrl_norm = slot[DATA_STAGE].norm;
   assign ctrl_pad = slot[DATA_STAGE].pad;
-  assign ctrl_dim = slot[DATA_STAGE].dim;
+  assign ctrl_dim = slot[DATA_STAGE].dim[3:0];
   assign ctrl_pass = slot[DATA_STAGE].pass;
 
   // CANDIDATE READ COMMANDS

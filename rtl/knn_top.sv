@@ -23,7 +23,7 @@ module knn_top
 );
 
   localparam int LOAD_WIDTH = 8 + 2 + 128;
-  localparam int BCAST_WIDTH = 64 + 4 + 6 + PASS_WIDTH + 1 + 8 + 2 + 2;
+  localparam int BCAST_WIDTH = 64 + 4 + 4 + PASS_WIDTH + 1 + 8 + 2 + 2;
 
   // RESET
   logic             top_rst;
@@ -99,7 +99,7 @@ module knn_top
   logic                   ctrl_last;
   logic                   ctrl_norm;
   logic                   ctrl_pad;
-  logic [5:0]             ctrl_dim;
+  logic [3:0]             ctrl_dim;
   logic [PASS_WIDTH-1:0]  ctrl_pass;
   logic                   ctrl_read;
   logic [7:0]             ctrl_read_addr;
@@ -155,7 +155,7 @@ module knn_top
   logic                  bank_last;
   logic                  bank_norm;
   logic                  bank_pad;
-  logic [5:0]            bank_dim;
+  logic [3:0]            bank_dim;
   logic [PASS_WIDTH-1:0] bank_pass;
   logic                  bank_read;
   logic [7:0]            bank_read_addr;
@@ -306,7 +306,7 @@ module knn_top
   logic                  tile_last        [TILES];
   logic                  tile_norm        [TILES];
   logic                  tile_pad         [TILES];
-  logic [5:0]            tile_dim         [TILES];
+  logic [3:0]            tile_dim         [TILES];
   logic [PASS_WIDTH-1:0] tile_pass        [TILES];
   logic                  tile_read        [TILES];
   logic [7:0]            tile_read_addr   [TILES];
@@ -349,7 +349,7 @@ module knn_top
     .bcast_ctrl_last        (tile_last[0]),
     .bcast_ctrl_norm        (tile_norm[0]),
     .bcast_ctrl_pad         (tile_pad[0]),
-    .bcast_ctrl_dim         (tile_dim[0][3:0]),
+    .bcast_ctrl_dim         (tile_dim[0]),
     .bcast_ctrl_pass        (tile_pass[0]),
     .bcast_ctrl_read        (tile_read[0]),
     .bcast_ctrl_read_addr   (tile_read_addr[0]),
@@ -387,7 +387,7 @@ module knn_top
     .bcast_ctrl_last        (tile_last[1]),
     .bcast_ctrl_norm        (tile_norm[1]),
     .bcast_ctrl_pad         (tile_pad[1]),
-    .bcast_ctrl_dim         (tile_dim[1][3:0]),
+    .bcast_ctrl_dim         (tile_dim[1]),
     .bcast_ctrl_pass        (tile_pass[1]),
     .bcast_ctrl_read        (tile_read[1]),
     .bcast_ctrl_read_addr   (tile_read_addr[1]),
@@ -423,7 +423,7 @@ module knn_top
     .bcast_ctrl_last        (tile_last[2]),
     .bcast_ctrl_norm        (tile_norm[2]),
     .bcast_ctrl_pad         (tile_pad[2]),
-    .bcast_ctrl_dim         (tile_dim[2][3:0]),
+    .bcast_ctrl_dim         (tile_dim[2]),
     .bcast_ctrl_pass        (tile_pass[2]),
     .bcast_ctrl_read        (tile_read[2]),
     .bcast_ctrl_read_addr   (tile_read_addr[2]),
@@ -459,7 +459,7 @@ module knn_top
     .bcast_ctrl_last        (tile_last[3]),
     .bcast_ctrl_norm        (tile_norm[3]),
     .bcast_ctrl_pad         (tile_pad[3]),
-    .bcast_ctrl_dim         (tile_dim[3][3:0]),
+    .bcast_ctrl_dim         (tile_dim[3]),
     .bcast_ctrl_pass        (tile_pass[3]),
     .bcast_ctrl_read        (tile_read[3]),
     .bcast_ctrl_read_addr   (tile_read_addr[3]),
