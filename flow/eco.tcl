@@ -101,6 +101,23 @@ foreach inst [$block getInsts] {
     }
   }
 }
+
+# Nets that the router left in a violation lose their wires too, so that it starts them afresh.
+if {[file exists 6_3_route_drc.rpt]} {
+  set source [open 6_3_route_drc.rpt]
+  foreach line [split [read $source] \n] {
+    if {![string match *srcs:* $line]} {
+      continue
+    }
+    foreach token [regexp -all -inline {net:\S+} $line] {
+      set net [$block findNet [string range $token 4 end]]
+      if {$net ne "NULL" && ![$net isSpecial]} {
+        dict set touched [$net getName] $net
+      }
+    }
+  }
+  close $source
+}
 dict for {name net} $touched {
   if {[$net getWire] ne "NULL"} {
     odb::dbWire_destroy [$net getWire]
@@ -116,7 +133,7 @@ close $source
 if {[dict size $touched] || $violations} {
   detailed_route \
     -output_drc 6_4_eco_drc.rpt \
-    -droute_end_iter 20 \
+    -droute_end_iter 12 \
     -verbose 1
   set violations [detailed_route_num_drvs]
 }
