@@ -1,15 +1,18 @@
+.PHONY: eco-tile eco-selector
 .PHONY: cts-tile route-tile final-tile gds-tile report-tile signoff-tile abstract-final-tile
 .PHONY: cts-top route-top final-top gds-top report-top signoff-top bump-sources
 .PHONY: cts-selector route-selector final-selector gds-selector report-selector signoff-selector abstract-final-selector
 
 # BACK-END STAGES
 # The same checkpoint convention as the front end. From the clock tree on, each session loads SS and FF together.
-# The ECO stage repairs what extraction shows on the routed database, and routes the nets it touched.
+# The ECO stage, which repairs what extraction shows on the routed database and routes the nets it touched, stands
+# outside the chain: its detailed route re-routed the whole tile and then crashed (run 06), so finish reads the
+# routed database as it is.
 $(eval $(call stage,cts,5_place.odb,6_1_cts.odb,flow/corners.tcl flow/$$*/cts.tcl,FINAL_VIEWS))
 $(eval $(call stage,global_route,6_1_cts.odb,6_2_grt.odb,flow/corners.tcl,FINAL_VIEWS))
 $(eval $(call stage,route,6_2_grt.odb,6_3_route.odb,flow/corners.tcl,FINAL_VIEWS))
 $(eval $(call stage,eco,6_3_route.odb,6_4_eco.odb,flow/corners.tcl,FINAL_VIEWS))
-$(eval $(call stage,finish,6_4_eco.odb,6_final.odb,flow/corners.tcl,FINAL_VIEWS))
+$(eval $(call stage,finish,6_3_route.odb,6_final.odb,flow/corners.tcl,FINAL_VIEWS))
 $(eval $(call stage,report,6_final.odb,6_report.timing,flow/corners.tcl,FINAL_VIEWS))
 
 # STREAM
@@ -65,6 +68,7 @@ gds-tile: $(BUILD)/knn_tile/6_final.gds
 report-tile: $(BUILD)/knn_tile/6_report.timing
 signoff-tile: $(BUILD)/signoff/knn_tile/report.json
 abstract-final-tile: $(BUILD)/knn_tile/final/abstract.done
+eco-tile: $(BUILD)/knn_tile/6_4_eco.odb
 cts-selector: $(BUILD)/knn_selector/6_1_cts.odb
 route-selector: $(BUILD)/knn_selector/6_3_route.odb
 final-selector: $(BUILD)/knn_selector/6_final.odb
@@ -72,6 +76,7 @@ gds-selector: $(BUILD)/knn_selector/6_final.gds
 report-selector: $(BUILD)/knn_selector/6_report.timing
 signoff-selector: $(BUILD)/signoff/knn_selector/report.json
 abstract-final-selector: $(BUILD)/knn_selector/final/abstract.done
+eco-selector: $(BUILD)/knn_selector/6_4_eco.odb
 cts-top: $(BUILD)/knn_top/6_1_cts.odb
 route-top: $(BUILD)/knn_top/6_3_route.odb
 final-top: $(BUILD)/knn_top/6_final.odb
