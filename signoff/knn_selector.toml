@@ -65,3 +65,10 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in and stitched by the flow after synthesis; the RTL ties scan_out low"
+
+# CONSTANT OUTPUTS
+# Bits 14 to 10 of every 16-bit result entry are zero by the result format (Interface, Results).
+[[allow]]
+what = "constant_output"
+names = ["eg_data[10]", "eg_data[11]", "eg_data[12]", "eg_data[13]", "eg_data[14]", "eg_data[26]", "eg_data[27]", "eg_data[28]", "eg_data[29]", "eg_data[30]", "eg_data[42]", "eg_data[43]", "eg_data[44]", "eg_data[45]", "eg_data[46]", "eg_data[58]", "eg_data[59]", "eg_data[60]", "eg_data[61]", "eg_data[62]", "eg_data[74]", "eg_data[75]", "eg_data[76]", "eg_data[77]", "eg_data[78]", "eg_data[90]", "eg_data[91]", "eg_data[92]", "eg_data[93]", "eg_data[94]", "eg_data[106]", "eg_data[107]", "eg_data[108]", "eg_data[109]", "eg_data[110]", "eg_data[122]", "eg_data[123]", "eg_data[124]", "eg_data[125]", "eg_data[126]"]
+reason = "bits 14 to 10 of every result entry are defined as zero by the result format"
