@@ -9,7 +9,7 @@
 # outside the chain: its detailed route re-routed the whole tile and then crashed (run 06), so finish reads the
 # routed database as it is.
 $(eval $(call stage,cts,5_place.odb,6_1_cts.odb,flow/corners.tcl flow/$$*/cts.tcl,FINAL_VIEWS))
-$(eval $(call stage,global_route,6_1_cts.odb,6_2_grt.odb,flow/corners.tcl,FINAL_VIEWS))
+$(eval $(call stage,global_route,6_1_cts.odb,6_2_grt.odb,flow/corners.tcl flow/$$*/global_route.tcl,FINAL_VIEWS))
 $(eval $(call stage,route,6_2_grt.odb,6_3_route.odb,flow/corners.tcl,FINAL_VIEWS))
 $(eval $(call stage,eco,6_3_route.odb,6_4_eco.odb,flow/corners.tcl,FINAL_VIEWS))
 $(eval $(call stage,finish,6_3_route.odb,6_final.odb,flow/corners.tcl,FINAL_VIEWS))

@@ -34,9 +34,14 @@ foreach inst [$block getInsts] {
 }
 
 # GLOBAL ROUTE
+# A level may set route_options in a script of its own.
+set route_options {}
+if {[file exists $::env(FLOW_DIR)/$level/global_route.tcl]} {
+  source $::env(FLOW_DIR)/$level/global_route.tcl
+}
 set_global_routing_layer_adjustment M2-$::env(TOP_LAYER) 0.25
 pin_access
-global_route -congestion_report_file 6_2_grt_congestion.rpt -verbose
+global_route -congestion_report_file 6_2_grt_congestion.rpt -verbose {*}$route_options
 
 # REPAIR ON ROUTED PARASITICS
 estimate_parasitics -global_routing
@@ -47,7 +52,7 @@ repair_timing -setup_margin 10 -hold_margin 10 -verbose
 # Cells that repair added or moved are legalized, and only their nets are routed again.
 global_route -start_incremental
 detailed_placement
-global_route -end_incremental -congestion_report_file 6_2_grt_congestion_repair.rpt
+global_route -end_incremental -congestion_report_file 6_2_grt_congestion_repair.rpt {*}$route_options
 check_placement -verbose
 
 # REPORTS
