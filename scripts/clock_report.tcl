@@ -85,6 +85,10 @@ foreach net [$block getNets] {
 if {$routed} {
   define_process_corner -ext_model_index 0 X
   extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+  # The timer takes the extraction only through a SPEF.
+  set spef [file join $reports clock_${level}_$corner.spef]
+  write_spef $spef
+  read_spef $spef
   set parasitics extracted
 } else {
   set_wire_rc -clock -layer M5

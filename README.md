@@ -7,68 +7,82 @@ distance less the query's own norm. It is built in ASAP7 at 1,066 MHz (938 ps)
 as a top, `knn_top`, with two kinds of hardened partition: four distance tiles
 (`knn_tile`) and one selector (`knn_selector`), 41 SRAM macros in all.
 
-![Top level after placement, partitions as abstracts](runs/knn_top_place.png)
+![Tile after routing](runs/knn_tile_final.png)
+![Selector after routing](runs/knn_selector_final.png)
 
-**Status: not signed off.** Every level is placed at full size on its designed
-floorplan at the real clock, and the bench, coverage and mutants pass. The
-partitions reach global route with no overflow and positive setup and hold at
-SS and FF (runs 04 and 05), but neither is detailed-routed yet: the tile
-stopped with 5 router violations, and the selector, whose register-file pins
-were off the M4 tracks in run 04, had not finished its first detailed-route
-pass of run 05. The top has no clock tree or routing, so there is no
-GDS, no extracted timing, no flat timing, no IR-drop figure and no full
-sign-off run at any level. The RTL is not frozen.
+**Status: not signed off.** TOP_STATUS
+
+## RTL freeze
+
+The RTL is frozen at commit `2652486`. From that commit on, an RTL change
+names in its commit message the report, review item or failing test that
+calls for it. The outlines of every level (die and core) are given in the
+specification, section Floorplan.
 
 ## Targets and results
 
-Figures from the runs named; records are in `runs/`.
+Figures from the runs named; records are in `runs/`. Run 06 is the first full
+pass, on the frozen RTL.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| sustained block time, N 1,024, K 32, D 64 | at most 8,192 cycles | 8,192 | bench `workload` and `falling`, commit `bd742c9` |
-| query broadcast, bank read to first array row | equal, at most 6 cycles | 4, 4, 4, 4 | `make latency`, commit `bd742c9` |
-| row fetch, request to data at the selector | at most 8 cycles | 6, 4, 4, 6 (tiles 0 to 3) | `make latency`, commit `bd742c9` |
-| accept-or-drop compare | one cycle | 1 | `make latency`, commit `bd742c9` |
-| setup at SS after placement (ideal clock) | WNS at least -47 ps | tile +74.5 ps, selector +45.6 ps, top +168.3 ps | runs 02 and 03 |
-| logic cells after synthesis | about 19,000 / 21,000 / 12,000 | tile 15,632, selector 29,590, top 12,328 | runs 01 and 03 |
-| utilization at the floorplan | 54% tile, 52% selector | 54.0%, 52.0% | run 03 |
-| SLVT share | at most 35% of cells | 0% at placement | run 03 |
-| RTL coverage by the bench | 90% of lines and branches | 99.75% of lines, 99.39% of branches | `signoff run --only coverage`, commit `01dc8da` |
-| mutants caught | 26 of 30 and 14 of 20 | check passes, 3 survivors listed in `doc/verification.rst` | `signoff run --only mutants`, commit `bd742c9` |
-| scan shift, every chain | pattern out after the chain length | all 6 chains of the three levels pass | `make scan-sim` on run 03's databases |
-| control outputs after reset, four-state | none unknown | 33 signals known | `make reset-x`, commit `5ee641c` |
-| setup and hold at global route, SS and FF (partitions) | no negative slack | tile +11.3 / +10.7 ps, selector +13.4 / +16.3 ps (setup / hold at SS) | runs 04 and 05 |
-| setup and hold with extracted parasitics, both modes | no negative slack | not yet measured | |
-| static IR drop | 2.25% top, 0.75% per partition | not yet measured | |
-| DRC and LVS | clean | not yet run | |
-| flat timing across the levels, both modes | no negative slack | not yet run | |
+| sustained block time, N 1,024, K 32, D 64 | at most 8,192 cycles | 8,192 | bench `workload` and `falling`, commit `2652486` |
+| query broadcast, bank read to first array row | equal, at most 6 cycles | 4, 4, 4, 4 | `make latency`, commit `2652486` |
+| row fetch, request to data at the selector | at most 8 cycles | 6, 4, 4, 6 (tiles 0 to 3) | `make latency`, commit `2652486` |
+| accept-or-drop compare | one cycle | 1 | `make latency`, commit `2652486` |
+| logic cells after synthesis | about 19,000 / 21,000 / 12,000 | tile 15,632, selector 29,608, top 12,260 | run 06 |
+| utilization at the floorplan | 54% tile, 52% selector | 54.0%, 52.0% | run 06, `make check-utilization` |
+| SLVT share | at most 35% of cells | SLVT_FIGURE | run 06, `make check-vt-final` |
+| RTL coverage by the bench | 90% of lines and branches | 100% of lines and branches (tile); COVERAGE_TOP | run 06 sign-off runs |
+| mutants caught | the sign-off bars | check passes at every level; 3 survivors at the top, listed in `doc/verification.rst` | run 06 sign-off runs |
+| scan shift, every chain | pattern out after the chain length | SCAN_FIGURE | `make scan-sim` |
+| control outputs after reset, four-state | none unknown | 33 signals known | `make reset-x`, commit `2652486` |
+| setup at SS, extracted, mode func | no negative slack | tile -10.1 ps (1 endpoint), selector -31.4 ps (50), TOP_SETUP | run 06 sign-off runs |
+| hold at FF, extracted | no negative slack | tile +2.3 ps, selector -1.9 ps (1 endpoint), TOP_HOLD | run 06 sign-off runs |
+| clock-pin slew at TT | at most 60 ps | tile 166.1 ps (3 pins), selector 70.2 ps (15 pins), TOP_SLEW | run 06 sign-off runs |
+| static IR drop | 2.25% top, 0.75% per partition | tile 0.73%, selector 1.58%, TOP_IR | run 06 sign-off runs |
+| router violations | none | tile 5 (M4 spacing at SRAM pin 0), selector 0, TOP_ROUTE | run 06 sign-off runs |
+| DRC and LVS | clean (ASAP7: no class beyond a stock block's) | both pass on tile and selector, TOP_DRC | run 06 sign-off runs |
+| flat timing across the levels, both modes | no negative slack | FLAT_FIGURE | run 06, `make flat-timing` |
+| sign-off verdict | SIGNOFF PASS | tile OPEN, selector OPEN, TOP_VERDICT | run 06 |
+
+Every miss is a row of `signoff/pending` with its figure and cause.
 
 ## Building and testing
 
 The test command is `make ci`, which `.ci/run` calls on a clean checkout. It
 runs the model's tests, the sign-off command's function checks on every level
-(the bench on the RTL, and mutants at the top), the latency bench, the tile's
-flow through global placement with the floorplan check, and the sign-off
-command's early constraint checks on every level.
+(the bench on the RTL, coverage, and mutants at the top), the latency bench,
+the tile's flow through global placement with the floorplan check, the
+sign-off command's early constraint checks on every level, the scan shift of
+the partitions, the four-state reset simulation, the utilization check, and
+the runs that show the project's own checks failing on broken inputs.
 
 Other targets:
 
-* `make bench` runs the twelve bench runs on the RTL with Verilator.
-* `make latency` runs the latency bench, and `make model-test` the model's tests.
-* `make place-tile place-selector place-top` runs the flow through placement.
-  Each stage writes a checkpoint under `build/` and is redone only when the
-  content of its inputs changes.
-* `make check-floorplan-LEVEL` holds a placed level to its floorplan and scan
-  targets, and `make stage-checks-fails`, `make check-floorplan-fails`,
-  `make scan-sim-fails` and `make reset-x-fails` show that the project's own
-  checks fail on broken inputs.
-* `make scan-sim` shifts every scan chain of the placed levels, and
-  `make reset-x` runs the four-state reset simulation in Icarus.
-* `make early` runs the sign-off command's early checks on every level.
-* `flow/backend.mk` adds the clock tree, routing, finish, stream and sign-off
-  stages (`cts-tile`, `route-tile`, `gds-tile`, `signoff-tile` and the same for
-  the selector). `make signoff`, which is to rebuild every level to GDS and
-  run the sign-off command on each, is not written yet.
+* `make bench` runs the twelve bench runs on the RTL with Verilator, and
+  `make latency` the latency bench.
+* `make place-tile place-selector place-top` runs the flow through placement,
+  and `make gds-tile gds-selector gds-top` through the GDS. Each stage writes
+  a checkpoint under `build/` and is redone only when the content of its
+  inputs changes. The top's placement reads the partitions' placed views and
+  its back end their routed views, which `make abstract-final-tile
+  abstract-final-selector` writes one corner a session.
+* `make signoff` rebuilds every level to GDS and runs the sign-off command on
+  each, the partitions first. `make handoff` adds the project's own reports on
+  the result: clock arrival and skew at the port registers of every level
+  (`make clock-report`), flat timing across the hierarchy in both modes at SS
+  and FF (`make flat-timing`), the bus plan traced from the routed top
+  (`make bus-plan`), utilization and SLVT share (`make plan-checks`) and the
+  scan shift (`make scan-sim`).
+* `make eco-tile` and `make eco-selector` run the ECO stage on a routed
+  partition. It is not in the chain: its detailed route crashed in run 06.
+* `make bump-sources` writes the IR analysis' feed points, which follow the
+  top's M9 straps, into `signoff/knn_top.toml`.
+* `make stage-checks-fails`, `check-floorplan-fails`, `scan-sim-fails`,
+  `reset-x-fails`, `util-fails`, `check-vt-fails`, `bus-plan-fails`,
+  `clock-report-fails` and `flat-timing-fails` show that each of the
+  project's own checks fails on a broken input.
 
 `build/` may be a link to a cache folder. Nothing under it is committed.
 
@@ -76,9 +90,9 @@ Other targets:
 
 * `signoff`, the machine's sign-off command. Only its SIGNOFF PASS counts as
   signed off.
-* Yosys with `read_slang`, OpenROAD, Verilator, Icarus Verilog, KLayout, and
-  Python 3 with pytest. The ASAP7 platform files are read from
-  `$FLOW_HOME/platforms/asap7` where they are installed.
+* Yosys with `read_slang`, OpenROAD and OpenSTA (`sta`), Verilator, Icarus
+  Verilog, KLayout, and Python 3 with pytest. The ASAP7 platform files are
+  read from `$FLOW_HOME/platforms/asap7` where they are installed.
 
 ## Layout of the repository
 
@@ -86,12 +100,12 @@ Other targets:
 |---|---|
 | `rtl/` | SystemVerilog, one module per file; sizes in `knn_pkg.sv` |
 | `models/` | behavioural models of the SRAM macros and the clock-gate cell |
-| `tb/` | the bench (`knn_tb.sv`) and the latency bench |
+| `tb/` | the bench (`knn_tb.sv`), the latency bench and the four-state reset bench |
 | `model/` | the Python reference model and its tests |
-| `tests/cases/` | stimulus files that the model wrote, and the floorplan check's bad case |
+| `tests/cases/` | stimulus files that the model wrote, and the bad inputs of the project's own checks |
 | `constraints/` | SDC of each level, both modes |
 | `flow/` | the Yosys and OpenROAD scripts, one per stage, and each level's settings |
-| `scripts/` | the project's own checks and small flow scripts |
+| `scripts/` | the project's own checks and reports, and small flow scripts |
 | `signoff/` | sign-off configuration, locked limits and open items |
 | `doc/` | specification, interface, budgets, floorplan, design review, verification, integration |
-| `runs/` | the run table, run records and layout pictures |
+| `runs/` | the run table, run records, `signoff.csv` and layout pictures |
