@@ -57,10 +57,11 @@ $(BUILD)/%/synth.hash: $$(call ABSTRACT_VIEWS,$$(PARTITIONS_$$*)) FORCE
 	@$(STAMP) $@ "$(RTL_$*) $(MACROS_$*) $(PERIOD)" flow/synth.tcl flow/dont_use.tcl flow/abc_delay.script flow/abc.constr \
 		$(RTL_$*) $(call ABSTRACT_VIEWS,$(PARTITIONS_$*))
 
+# Yosys runs ABC as a coprocess, which never returned with TERM unset or dumb (a clean CI shell), so it is set.
 $(BUILD)/%/1_synth.v: $(BUILD)/%/synth.hash | $(LIB_FILES)
 	@echo "== synth $*"
 	@rm -rf $(@D)/tmp && mkdir -p $(@D)/tmp
-	cd $(@D) && LEVEL=$* OUT=. PERIOD=$(PERIOD) FLOW_DIR=$(FLOW_DIR) TMPDIR=$(CURDIR)/$(@D)/tmp \
+	cd $(@D) && TERM=xterm LEVEL=$* OUT=. PERIOD=$(PERIOD) FLOW_DIR=$(FLOW_DIR) TMPDIR=$(CURDIR)/$(@D)/tmp \
 		RTL="$(abspath $(call SYNTH_RTL,$*))" MACRO_LIBS="$(call SYNTH_LIBS,$*)" BLACKBOXES="$(MACROS_$*)" \
 		/usr/bin/time -f "elapsed %e s, peak %M kB" yosys -q -l 1_synth.log -c $(FLOW_DIR)/synth.tcl
 	@cat $(@D)/1_synth.cells
