@@ -17,8 +17,8 @@ Placement
   shared as 2.25% at the top and 0.75% inside each partition.
 * The block contains hardened partitions whose GDS is merged into the top's GDS.
   The hand-off views are the top GDS, its LEF abstract, Liberty at SS, TT and
-  FF, the netlist, SPEF and the SDC of both modes. The make target that
-  collects them waits for the top's back end, which has not run yet.
+  FF, the netlist, SPEF and the SDC of both modes. No make target collects
+  them yet.
 
 Clock and reset
 ---------------
@@ -41,7 +41,7 @@ Scan
   top's own logic. ASAP7's scan flop has only an inverted output, so a chain may
   invert its data. ``make scan-sim`` shifts every chain of each placed level
   and writes the table below; these figures are from the placed databases of
-  commit ``74c60f7`` (run 03).
+  the frozen RTL, commit ``2652486`` (run 06).
 
   =======  =======  =========  =====================
   chain    flops    inverting  through
@@ -50,10 +50,10 @@ Scan
   4, 6
   1, 3,    1,686    no         tile chain 1
   5, 7
-  8        2,934    no         selector chain 0
-  9        2,933    yes        selector chain 1
-  10       1,757    yes        top's own logic
-  11       1,756    no         top's own logic
+  8        2,922    no         selector chain 0
+  9        2,921    yes        selector chain 1
+  10       1,747    yes        top's own logic
+  11       1,746    no         top's own logic
   =======  =======  =========  =====================
 * ``scan_en`` must be held low in functional operation.
 
