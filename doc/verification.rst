@@ -102,9 +102,13 @@ Known weaknesses
 
 * The RTL's assertions are gated by each level's registered reset. From a
   random start they can fire at the first edge, before the pin reset has
-  reached that register. The bench therefore runs the RTL from a start of
-  zeros with assertions on, and the sign-off command's gate-level runs from
-  random starts carry no assertions.
+  reached that register. The bench runs the RTL from a start of zeros, where
+  this cannot happen. The sign-off command's gate-level runs replace one
+  partition by its netlist and keep the other levels as RTL with their
+  assertions, from seeded and all-ones starts, and in run 06 every one of them
+  stopped at cycle 0 on such an assertion (``a_rows_landed`` in the selector,
+  the row store's request check in a tile). The assertions need a guard that
+  holds until a reset has been seen.
 * The scan check shifts only. Capture and the functional mode with scan flops
   are left to the sign-off command's gate-level runs, and hold on the chains to
   its timing. At the top, chains 0 to 9 are traced through the partitions'

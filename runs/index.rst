@@ -109,5 +109,38 @@ hold is unrepaired. Area is the standard-cell area of the level, macros aside.
      - 
      - 4,154
 
+   * - 06
+     - tile
+     - ``2652486``
+     - GDS, sign-off run (extracted, SS)
+     - -10.1
+     - -10.1
+     - +2.3 (FF)
+     - 0
+     - 5 (router); DRC clean
+     - 2,979
+   * - 06
+     - selector
+     - ``2652486``
+     - GDS, sign-off run (extracted, SS)
+     - -31.4
+     - -339.6
+     - -1.9 (FF)
+     - 0
+     - 0; DRC clean
+     - 4,974
+   * - 06
+     - top
+     - ``2652486``
+     - global route; detailed route not finished
+     - -71.1
+     - -76.8
+     - +0.6 (FF)
+     - 2,139
+     - 174 (router, iteration 8 of 20)
+     - 
+
 Records: ``01_columns.rst``, ``02_selector_fanout.rst``, ``03_placement.rst``,
-``04_partition_back_end.rst``, ``05_selector_on_track.rst``.
+``04_partition_back_end.rst``, ``05_selector_on_track.rst``,
+``06_first_full_pass.rst``. The sign-off command's main figures of each level
+are kept in ``signoff.csv``, which ``signoff run --record`` writes.

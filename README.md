@@ -10,7 +10,15 @@ as a top, `knn_top`, with two kinds of hardened partition: four distance tiles
 ![Tile after routing](runs/knn_tile_final.png)
 ![Selector after routing](runs/knn_selector_final.png)
 
-**Status: not signed off.** TOP_STATUS
+**Status: not signed off.** Both partitions are routed, streamed to GDS and judged by a full
+sign-off run each (run 06): both end SIGNOFF OPEN, with DRC, LVS, equivalence,
+crossings, power, coverage and mutants passing and every miss listed in
+`signoff/pending` (setup at SS, hold, clock slew, data slew, gate-level
+simulation, the tile's five router markers and the selector's IR drop). The
+top is placed and globally routed on the partitions' routed views, but its
+detailed route had not finished when this landed, so it has no GDS, no
+sign-off run, and there is no flat timing or bus plan of the routed design
+yet.
 
 ## RTL freeze
 
@@ -32,19 +40,19 @@ pass, on the frozen RTL.
 | accept-or-drop compare | one cycle | 1 | `make latency`, commit `2652486` |
 | logic cells after synthesis | about 19,000 / 21,000 / 12,000 | tile 15,632, selector 29,608, top 12,260 | run 06 |
 | utilization at the floorplan | 54% tile, 52% selector | 54.0%, 52.0% | run 06, `make check-utilization` |
-| SLVT share | at most 35% of cells | SLVT_FIGURE | run 06, `make check-vt-final` |
-| RTL coverage by the bench | 90% of lines and branches | 100% of lines and branches (tile); COVERAGE_TOP | run 06 sign-off runs |
+| SLVT share | at most 35% of cells | tile 0.6%, selector 0.8% (routed); top 0.7% (global route) | run 06, `make check-vt-final` |
+| RTL coverage by the bench | 90% of lines and branches | 100% of lines and branches (tile); selector 100% and 99.2%; top bench 99.75% and 99.39% | run 06 sign-off runs |
 | mutants caught | the sign-off bars | check passes at every level; 3 survivors at the top, listed in `doc/verification.rst` | run 06 sign-off runs |
-| scan shift, every chain | pattern out after the chain length | SCAN_FIGURE | `make scan-sim` |
+| scan shift, every chain | pattern out after the chain length | all 12 chains of the three placed levels pass (lengths in `doc/integration.rst`) | `make scan-sim` |
 | control outputs after reset, four-state | none unknown | 33 signals known | `make reset-x`, commit `2652486` |
-| setup at SS, extracted, mode func | no negative slack | tile -10.1 ps (1 endpoint), selector -31.4 ps (50), TOP_SETUP | run 06 sign-off runs |
-| hold at FF, extracted | no negative slack | tile +2.3 ps, selector -1.9 ps (1 endpoint), TOP_HOLD | run 06 sign-off runs |
-| clock-pin slew at TT | at most 60 ps | tile 166.1 ps (3 pins), selector 70.2 ps (15 pins), TOP_SLEW | run 06 sign-off runs |
-| static IR drop | 2.25% top, 0.75% per partition | tile 0.73%, selector 1.58%, TOP_IR | run 06 sign-off runs |
-| router violations | none | tile 5 (M4 spacing at SRAM pin 0), selector 0, TOP_ROUTE | run 06 sign-off runs |
-| DRC and LVS | clean (ASAP7: no class beyond a stock block's) | both pass on tile and selector, TOP_DRC | run 06 sign-off runs |
-| flat timing across the levels, both modes | no negative slack | FLAT_FIGURE | run 06, `make flat-timing` |
-| sign-off verdict | SIGNOFF PASS | tile OPEN, selector OPEN, TOP_VERDICT | run 06 |
+| setup at SS, extracted, mode func | no negative slack | tile -10.1 ps (1 endpoint), selector -31.4 ps (50), top -71.1 ps at global route (not extracted) | run 06 sign-off runs |
+| hold at FF, extracted | no negative slack | tile +2.3 ps, selector -1.9 ps (1 endpoint), top +0.6 ps at global route | run 06 sign-off runs |
+| clock-pin slew at TT | at most 60 ps | tile 166.1 ps (3 pins), selector 70.2 ps (15 pins), top not measured | run 06 sign-off runs |
+| static IR drop | 2.25% top, 0.75% per partition | tile 0.73%, selector 1.58%, top not measured | run 06 sign-off runs |
+| router violations | none | tile 5 (M4 spacing at SRAM pin 0), selector 0, top not finished (174 markers at iteration 8 of 20) | run 06 sign-off runs |
+| DRC and LVS | clean (ASAP7: no class beyond a stock block's) | both pass on tile and selector, top not run | run 06 sign-off runs |
+| flat timing across the levels, both modes | no negative slack | not run: it reads the top's sign-off outputs | run 06, `make flat-timing` |
+| sign-off verdict | SIGNOFF PASS | tile OPEN, selector OPEN, top not run | run 06 |
 
 Every miss is a row of `signoff/pending` with its figure and cause.
 
