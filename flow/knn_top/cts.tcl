@@ -41,12 +41,13 @@ foreach iterm [$port_net getITerms] {
   lappend tree_roots $iterm
 }
 set buffer_master [[ord::get_db] findMaster BUFx12f_ASAP7_75t_L]
+set micron [$block getDbUnitsPerMicron]
 set index 0
 foreach entry $partition_clocks {
   lassign $entry iterm net_name
   lassign [$iterm getAvgXY] found pin_x pin_y
   set buffer [odb::dbInst_create $block $buffer_master partition_clock_buffer_$index]
-  $buffer setLocation $pin_x [expr {$pin_y - 2000}]
+  $buffer setLocation $pin_x [expr {$pin_y - 2 * $micron}]
   $buffer setPlacementStatus PLACED
   set output [odb::dbNet_create $block partition_clock_$index]
   $output setSigType CLOCK
@@ -83,7 +84,7 @@ set feed $port_net
 lassign [[$block findBTerm clk] getFirstPinLocation] found root_x root_y
 for {set stage 0} {$stage < 16 && $top_mean < $partition_mean - 10.0} {incr stage} {
   set buffer [odb::dbInst_create $block $delay_master clock_delay_buffer_$stage]
-  $buffer setLocation $root_x [expr {$root_y + 3000}]
+  $buffer setLocation $root_x [expr {$root_y + 3 * $micron}]
   $buffer setPlacementStatus PLACED
   set output [odb::dbNet_create $block clock_delay_$stage]
   $output setSigType CLOCK

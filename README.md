@@ -30,7 +30,10 @@ specification, section Floorplan.
 ## Targets and results
 
 Figures from the runs named; records are in `runs/`. Run 06 is the first full
-pass, on the frozen RTL.
+pass: RTL of commit `2652486`, partitions built by the flow of commit
+`62539f2`, their sign-off runs reading the configuration and open items of
+commit `b850257`, and the top's clock tree and global route from the flow of
+commit `b850257`.
 
 | target | limit | measured | run |
 |---|---|---|---|
