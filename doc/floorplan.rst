@@ -83,11 +83,13 @@ Top
 
 The tiles, the selector and the mirrored tiles are placed left to right with
 channels of 9.72 um. Their origins are on the 0.048 um grid of the M4 and M5
-tracks. The query bank (128x64, 8.36 x 33.6 um) stands upright (R0) in the
-strip under the east end of ``u_tile1``, at x = 202.70 um and y = 2.16 um, its
-pins facing west towards ingress and the sequencer. Its keep-out and those of
-the partitions overlap above it, so no row runs between the bank and
-``u_tile1``.
+tracks. The query bank (128x64, 8.36 x 33.6 um) stands upright and mirrored
+(MY) in the strip under the east end of ``u_tile0``, at x = 91.84 um and
+y = 2.16 um, between tile 0's south pins and tile 1's, its pins facing east
+towards ingress and the sequencer. Only tile 0's load and broadcast buses
+cross it. In run 06 it stood under the east end of ``u_tile1``, between the
+ingress cluster and the sequencer, where about 600 nets crossed its width and
+global routing overflowed.
 
 The load and broadcast stations of tile t (``u_load_station<t>``,
 ``u_bcast_station<t>``) are registered right under that tile's south pins. The
@@ -188,7 +190,7 @@ checks:
 * five partitions, and a strip 37 to 40 um deep under them,
 * channels of at most 12 um between neighbours,
 * every pin on the south edge, at or below M7, and routing up to M7,
-* the query bank inside the strip, with its pins to the west,
+* the query bank inside the strip, with its pins to the east,
 * every station flop of tile t within 10 um of the span of tile t's south
   pins.
 

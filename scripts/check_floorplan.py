@@ -26,7 +26,7 @@ TARGETS = {
     "knn_tile": {"utilization": 54.0, "top_layer": "M6", "chains": [0, 1], "sides": TILE_SIDES},
     "knn_selector": {"utilization": 52.0, "top_layer": "M6", "chains": [0, 1], "sides": SELECTOR_SIDES},
     "knn_top": {"top_layer": "M7", "chains": [10, 11], "sides": TOP_SIDES, "strip": (37.0, 40.0),
-                "channel": 12.0, "station_reach": 10.0, "bank_faces": "west"},
+                "channel": 12.0, "station_reach": 10.0, "bank_faces": "east"},
 }
 
 misses = []

@@ -1,8 +1,9 @@
 # PARTITION CLOCK PINS
 # A partition's registers are clocked its own mean latency after its clock pin, which is close to the top's whole
-# insertion delay. Each pin therefore gets a buffer of its own straight on the clock port's net, ahead of the tree,
-# and the register tree is then delayed at its root until the top registers' mean arrival meets the mean of the
-# partitions' registers.
+# insertion delay. Each pin therefore gets a buffer of its own straight on the clock port's net, ahead of the tree.
+# The outer tiles' pins lie about 200 um from the port, so their registers are clocked last; the other partitions
+# get delay buffers at their pins until their registers meet the latest, and the register tree is then delayed at
+# its root until the top registers' mean arrival meets them too.
 estimate_parasitics -placement
 set ::clock_tree_built 1
 read_sdc $root/constraints/$level.sdc
@@ -63,21 +64,53 @@ repair_clock_nets
 detailed_placement
 estimate_parasitics -placement
 
+proc partition_arrival {iterm} {
+  set name [[$iterm getInst] getName]
+  set partition [[[$iterm getInst] getMaster] getName]
+  return [expr {[get_property [get_pins $name/clk] arrival_max_rise] + [partition_latency $partition]}]
+}
+
+set partition_latest 0.0
+foreach entry $partition_clocks {
+  lassign $entry iterm net_name
+  set registers [partition_arrival $iterm]
+  set partition_latest [expr {max($partition_latest, $registers)}]
+  puts [format "%s: registers %.1f ps" [[$iterm getInst] getName] $registers]
+}
+
+# PARTITION DELAY
+# Buffers go one at a time between a partition's clock buffer and its pin, up to 8 a partition.
+set delay_master [[ord::get_db] findMaster BUFx4_ASAP7_75t_L]
+set delay_index 0
+foreach entry $partition_clocks {
+  lassign $entry iterm net_name
+  lassign [$iterm getAvgXY] found pin_x pin_y
+  for {set stage 0} {$stage < 8 && [partition_arrival $iterm] < $partition_latest - 10.0} {incr stage} {
+    set buffer [odb::dbInst_create $block $delay_master partition_delay_buffer_$delay_index]
+    $buffer setLocation $pin_x [expr {$pin_y - 4 * $micron}]
+    $buffer setPlacementStatus PLACED
+    set output [odb::dbNet_create $block partition_delay_$delay_index]
+    $output setSigType CLOCK
+    [$buffer findITerm A] connect [$iterm getNet]
+    $iterm disconnect
+    [$buffer findITerm Y] connect $output
+    $iterm connect $output
+    incr delay_index
+    estimate_parasitics -placement
+  }
+  puts [format "%s: registers %.1f ps after %d delay buffers" [[$iterm getInst] getName] [partition_arrival $iterm] $stage]
+}
+detailed_placement
+estimate_parasitics -placement
 set partition_total 0.0
 foreach entry $partition_clocks {
   lassign $entry iterm net_name
-  set name [[$iterm getInst] getName]
-  set partition [[[$iterm getInst] getMaster] getName]
-  set arrival [get_property [get_pins $name/clk] arrival_max_rise]
-  set registers [expr {$arrival + [partition_latency $partition]}]
-  set partition_total [expr {$partition_total + $registers}]
-  puts [format "%s: clock pin %.1f ps, registers %.1f ps" $name $arrival $registers]
+  set partition_total [expr {$partition_total + [partition_arrival [lindex $entry 0]]}]
 }
 set partition_mean [expr {$partition_total / [llength $partition_clocks]}]
 
 # REGISTER TREE DELAY
 # Buffers go one at a time between the port's net and the roots of the register tree, up to 16.
-set delay_master [[ord::get_db] findMaster BUFx4_ASAP7_75t_L]
 set top_mean [top_mean_arrival]
 puts [format "top registers %.1f ps, partition registers %.1f ps" $top_mean $partition_mean]
 set feed $port_net

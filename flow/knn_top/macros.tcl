@@ -19,13 +19,21 @@ foreach {name orientation width} [list \
 }
 
 # QUERY BANK
-# The bank stands upright in the strip under tile 1, pins facing west towards ingress and the sequencer.
+# The bank stands upright in the strip under the east end of tile 0, between tile 0's south pins and tile 1's, mirrored
+# so that its pins face east towards ingress and the sequencer. Stood under tile 1's east end, between the ingress
+# cluster and the sequencer (run 06), it split the top's logic in two: 600 nets crossed its 8.4 um, where only M6
+# runs free, and global routing overflowed there. Here only tile 0's load and broadcast buses cross it (about 270
+# nets). Its M4 pins lie on the top's M4 tracks, and its right edge, like a mirrored tile's, half a track past the
+# 0.048 um grid.
 set bank ""
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] eq "fakeregfile_128x64"} {
     set bank [$inst getName]
   }
 }
-set bank_x [expr {round(($edge + 2 * $tile_width + $channel - 12.0) / $track) * $track}]
+set bank_master [[ord::get_db] findMaster fakeregfile_128x64]
+set bank_width [ord::dbu_to_microns [$bank_master getWidth]]
+set bank_right [expr {round(($edge + $tile_width - 5.0 - $track / 2) / $track) * $track + $track / 2}]
+set bank_x [expr {$bank_right - $bank_width}]
 set bank_y [expr {round(($margin + 1.62) / $track) * $track}]
-place_macro -macro_name $bank -location [list $bank_x $bank_y] -orientation R0 -exact
+place_macro -macro_name $bank -location [list $bank_x $bank_y] -orientation MY -exact
