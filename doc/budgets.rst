@@ -82,8 +82,9 @@ shift, from the mean clock arrival, with the same driver and load.
 What is not yet checked
 -----------------------
 
-The budgets are held only in each level's own analysis. Whether the top's wires
-fit into their 563 ps is seen in the top's timing against the partitions' views,
-and the views so far come from placed partitions without a clock tree, so their
-clock-to-output figures are estimates. The SRAM views are typical only, so every
-path through an SRAM is an estimate as well.
+The budgets are held only in each level's own analysis, and the top's wires
+are judged against the partitions' routed views. Flat timing across the levels
+(``make flat-timing``) checks the sum: in run 07 it missed setup by 14.8 ps at
+SS, on ``scan_in[8]`` into the selector's first scan flop, whose budget and wire
+both span half the die. The SRAM views are typical only, so every path through
+an SRAM is an estimate.

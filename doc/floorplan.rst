@@ -101,7 +101,10 @@ register less than 7 um away. A fence would be the usual way to do this, but
 the global placer counts every partition against a fence's free area and
 diverges (GPL-0304). The tie cells of the outer tiles' unused feedthrough
 inputs are split by ``repair_tie_fanout`` before repair, so that one cell does
-not drive 400 inputs across the die.
+not drive 400 inputs across the die. That command still gives each partition
+one tie cell for all its tied pins, which lie on both side edges of an outer
+tile, so before global routing every tied partition pin more than 10 um from
+its tie cell gets a cell of its own just outside the partition.
 
 Keep-outs and taps
 ------------------

@@ -139,8 +139,19 @@ hold is unrepaired. Area is the standard-cell area of the level, macros aside.
      - 2,139
      - 174 (router, iteration 8 of 20)
      - 
+   * - 07
+     - top
+     - ``1db8992``
+     - GDS, sign-off run (extracted, SS)
+     - -2.1
+     - -2.1
+     - -10.6 (FF, shift); -6.7 (FF, func)
+     - 0
+     - 0; DRC clean
+     - 2,419
 
 Records: ``01_columns.rst``, ``02_selector_fanout.rst``, ``03_placement.rst``,
 ``04_partition_back_end.rst``, ``05_selector_on_track.rst``,
-``06_first_full_pass.rst``. The sign-off command's main figures of each level
-are kept in ``signoff.csv``, which ``signoff run --record`` writes.
+``06_first_full_pass.rst``, ``07_top_routed.rst``. The sign-off command's main
+figures of each level are kept in ``signoff.csv``, which ``signoff run
+--record`` writes.

@@ -7,18 +7,19 @@ distance less the query's own norm. It is built in ASAP7 at 1,066 MHz (938 ps)
 as a top, `knn_top`, with two kinds of hardened partition: four distance tiles
 (`knn_tile`) and one selector (`knn_selector`), 41 SRAM macros in all.
 
+![Top after routing](runs/knn_top_final.png)
 ![Tile after routing](runs/knn_tile_final.png)
 ![Selector after routing](runs/knn_selector_final.png)
 
-**Status: not signed off.** Both partitions are routed, streamed to GDS and judged by a full
-sign-off run each (run 06): both end SIGNOFF OPEN, with DRC, LVS, equivalence,
-crossings, power, coverage and mutants passing and every miss listed in
-`signoff/pending` (setup at SS, hold, clock slew, data slew, gate-level
-simulation, the tile's five router markers and the selector's IR drop). The
-top is placed and globally routed on the partitions' routed views, but its
-detailed route had not finished when this landed, so it has no GDS, no
-sign-off run, and there is no flat timing or bus plan of the routed design
-yet.
+**Status: not signed off.** Every level is routed, streamed to GDS and judged
+by a full sign-off run: the partitions in run 06, the top in run 07. All three
+end SIGNOFF OPEN, with DRC, LVS, equivalence, bench, coverage and mutants
+passing at every level and every miss listed in `signoff/pending`: setup and
+hold by a few ps at the top and by up to 31 ps in the selector, clock and data
+slew, gate-level simulation, IR drop at the selector and the top, the tile's
+five router markers, and the top's copy of the partitions' LEF. No level has
+yet had repair on extracted parasitics. Flat timing across the levels misses
+by 14.8 ps at SS and FF.
 
 ## RTL freeze
 
@@ -31,9 +32,10 @@ specification, section Floorplan.
 
 Figures from the runs named; records are in `runs/`. Run 06 is the first full
 pass: RTL of commit `2652486`, partitions built by the flow of commit
-`62539f2`, their sign-off runs reading the configuration and open items of
-commit `b850257`, and the top's clock tree and global route from the flow of
-commit `b850257`.
+`62539f2` and their sign-off runs reading the configuration and open items of
+commit `b850257`. Run 07 took the top from its floorplan to GDS with the flow
+of commit `1db8992` on run 06's partitions, and its sign-off run read the
+configuration and open items of the commit that carries its record.
 
 | target | limit | measured | run |
 |---|---|---|---|
@@ -43,19 +45,21 @@ commit `b850257`.
 | accept-or-drop compare | one cycle | 1 | `make latency`, commit `2652486` |
 | logic cells after synthesis | about 19,000 / 21,000 / 12,000 | tile 15,632, selector 29,608, top 12,260 | run 06 |
 | utilization at the floorplan | 54% tile, 52% selector | 54.0%, 52.0% | run 06, `make check-utilization` |
-| SLVT share | at most 35% of cells | tile 0.6%, selector 0.8% (routed); top 0.7% (global route) | run 06, `make check-vt-final` |
+| SLVT share | at most 35% of cells | tile 0.6%, selector 0.8%, top 0.7% (routed) | runs 06 and 07, `make check-vt-final` |
 | RTL coverage by the bench | 90% of lines and branches | 100% of lines and branches (tile); selector 100% and 99.2%; top bench 99.75% and 99.39% | run 06 sign-off runs |
 | mutants caught | the sign-off bars | check passes at every level; 3 survivors at the top, listed in `doc/verification.rst` | run 06 sign-off runs |
 | scan shift, every chain | pattern out after the chain length | all 12 chains of the three placed levels pass (lengths in `doc/integration.rst`) | `make scan-sim` |
 | control outputs after reset, four-state | none unknown | 33 signals known | `make reset-x`, commit `2652486` |
-| setup at SS, extracted, mode func | no negative slack | tile -10.1 ps (1 endpoint), selector -31.4 ps (50), top -71.1 ps at global route (not extracted) | run 06 sign-off runs |
-| hold at FF, extracted | no negative slack | tile +2.3 ps, selector -1.9 ps (1 endpoint), top +0.6 ps at global route | run 06 sign-off runs |
-| clock-pin slew at TT | at most 60 ps | tile 166.1 ps (3 pins), selector 70.2 ps (15 pins), top not measured | run 06 sign-off runs |
-| static IR drop | 2.25% top, 0.75% per partition | tile 0.73%, selector 1.58%, top not measured | run 06 sign-off runs |
-| router violations | none | tile 5 (M4 spacing at SRAM pin 0), selector 0, top not finished (174 markers at iteration 8 of 20) | run 06 sign-off runs |
-| DRC and LVS | clean (ASAP7: no class beyond a stock block's) | both pass on tile and selector, top not run | run 06 sign-off runs |
-| flat timing across the levels, both modes | no negative slack | not run: it reads the top's sign-off outputs | run 06, `make flat-timing` |
-| sign-off verdict | SIGNOFF PASS | tile OPEN, selector OPEN, top not run | run 06 |
+| setup at SS, extracted, mode func | no negative slack | tile -10.1 ps (1 endpoint), selector -31.4 ps (50), top -2.1 ps (1) | sign-off runs 06 and 07 |
+| hold at FF, extracted | no negative slack | tile +2.3 ps, selector -1.9 ps (1 endpoint), top -6.7 ps (func, 5) and -10.6 ps (shift, 29) | sign-off runs 06 and 07 |
+| clock-pin slew at TT | at most 60 ps | tile 166.1 ps (3 pins), selector 70.2 ps (15 pins), top 93.4 ps (19 pins) | sign-off runs 06 and 07 |
+| static IR drop | 2.25% top, 0.75% per partition | tile 0.73%, selector 1.58%, top 3.86% (VDD) and 4.49% (VSS) | sign-off runs 06 and 07 |
+| router violations | none | tile 5 (M4 spacing at SRAM pin 0), selector 0, top 0 | sign-off runs 06 and 07 |
+| DRC and LVS | clean (ASAP7: no class beyond a stock block's) | both pass at every level | sign-off runs 06 and 07 |
+| flat timing across the levels, both modes | no negative slack | func: -14.8 ps setup at SS, -6.7 ps hold at FF; shift: -14.8 ps hold at FF | run 07, `make flat-timing` |
+| bus plan of the routed top | latencies as specified | 20 buses traced; broadcast 4 at every tile, fetch 6, 4, 4, 6 | run 07, `make bus-plan` |
+| clock arrival, partition registers against the top's, SS | no limit of its own; measured for the port budgets | partitions 444.8 to 458.9 ps, top mean 446.6 ps; top registers facing tile 0 36.1 ps late | run 07, `make clock-report` |
+| sign-off verdict | SIGNOFF PASS | tile OPEN, selector OPEN, top OPEN | runs 06 and 07 |
 
 Every miss is a row of `signoff/pending` with its figure and cause.
 
