@@ -100,15 +100,16 @@ Own checks
 Known weaknesses
 ----------------
 
-* The RTL's assertions are gated by each level's registered reset. From a
-  random start they can fire at the first edge, before the pin reset has
-  reached that register. The bench runs the RTL from a start of zeros, where
-  this cannot happen. The sign-off command's gate-level runs replace one
-  partition by its netlist and keep the other levels as RTL with their
-  assertions, from seeded and all-ones starts, and in run 06 every one of them
-  stopped at cycle 0 on such an assertion (``a_rows_landed`` in the selector,
-  the row store's request check in a tile). The assertions need a guard that
-  holds until a reset has been seen.
+* The sign-off command's gate-level runs replace one level by its netlist and
+  keep the others as RTL with their assertions, from seeded and all-ones
+  starts. In runs 06 and 07 every one of them stopped at cycle 0, because an
+  assertion judged registers that the reset had not yet reached. Each module
+  with assertions now holds them off, in simulation only, until its reset has
+  been asserted on five edges in a row. The reset reaches a partition through
+  four flops, so a random start there cannot arm the guard early, which a guard
+  armed by a single reset edge did in one draw in four. With it, the gate-level
+  check passes at every level on the netlists of runs 06 and 07. A fault that
+  shows only before the first reset has been held for five edges is not seen.
 * The scan check shifts only. Capture and the functional mode with scan flops
   are left to the sign-off command's gate-level runs, and hold on the chains to
   its timing. At the top, chains 0 to 9 are traced through the partitions'

@@ -100,11 +100,26 @@ module knn_candidate_store
   assign current_word = current_q;
 
   // CHECKS
+`ifndef SYNTHESIS
+  // The checks start once rst has been asserted on five edges in a row. The
+  // reset reaches a partition through four flops, whose random start can
+  // assert rst for a few edges before the true reset arrives.
+  int unsigned reset_edges = 0;
+  logic        reset_seen  = 1'b0;
+
   always @(posedge clk) begin
-    if (!rst) begin
+    reset_edges <= rst ? reset_edges + 1 : 0;
+    if (rst && reset_edges >= 4) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
+  always @(posedge clk) begin
+    if (!rst && reset_seen) begin
       assert (!(load_valid && read_valid))
       else $error("load write meets a candidate read");
     end
   end
+`endif
 
 endmodule

@@ -222,10 +222,25 @@ module knn_fetch
   assign step_k = step_k_q;
 
   // CHECKS
-  a_rows_landed: assert property (@(posedge clk) rst || row_valid == {TILES{land && land_mask[0]}});
+`ifndef SYNTHESIS
+  // The checks start once rst has been asserted on five edges in a row. The
+  // reset reaches a partition through four flops, whose random start can
+  // assert rst for a few edges before the true reset arrives.
+  int unsigned reset_edges = 0;
+  logic        reset_seen  = 1'b0;
 
-  a_ready_overflow: assert property (@(posedge clk) rst || !ready || ready_count_q != '1);
+  always @(posedge clk) begin
+    reset_edges <= rst ? reset_edges + 1 : 0;
+    if (rst && reset_edges >= 4) begin
+      reset_seen <= 1'b1;
+    end
+  end
 
-  a_issue_idle: assert property (@(posedge clk) rst || !issue_start || !issuing_q);
+  a_rows_landed: assert property (@(posedge clk) rst || !reset_seen || row_valid == {TILES{land && land_mask[0]}});
+
+  a_ready_overflow: assert property (@(posedge clk) rst || !reset_seen || !ready || ready_count_q != '1);
+
+  a_issue_idle: assert property (@(posedge clk) rst || !reset_seen || !issue_start || !issuing_q);
+`endif
 
 endmodule

@@ -185,8 +185,23 @@ module knn_merge
   assign list_index = list_entry_q[INDEX_WIDTH-1:0];
 
   // CHECKS
-  a_read_collision: assert property (@(posedge clk) rst || !(merge_read && readout_read));
+`ifndef SYNTHESIS
+  // The checks start once rst has been asserted on five edges in a row. The
+  // reset reaches a partition through four flops, whose random start can
+  // assert rst for a few edges before the true reset arrives.
+  int unsigned reset_edges = 0;
+  logic        reset_seen  = 1'b0;
 
-  a_slot_use: assert property (@(posedge clk) rst || !(land && slot_shift));
+  always @(posedge clk) begin
+    reset_edges <= rst ? reset_edges + 1 : 0;
+    if (rst && reset_edges >= 4) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
+  a_read_collision: assert property (@(posedge clk) rst || !reset_seen || !(merge_read && readout_read));
+
+  a_slot_use: assert property (@(posedge clk) rst || !reset_seen || !(land && slot_shift));
+`endif
 
 endmodule

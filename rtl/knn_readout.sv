@@ -171,8 +171,23 @@ module knn_readout
   assign block_done = block_done_q;
 
   // CHECKS
-  a_start_head: assert property (@(posedge clk) rst || !active_q || head_valid);
+`ifndef SYNTHESIS
+  // The checks start once rst has been asserted on five edges in a row. The
+  // reset reaches a partition through four flops, whose random start can
+  // assert rst for a few edges before the true reset arrives.
+  int unsigned reset_edges = 0;
+  logic        reset_seen  = 1'b0;
 
-  a_beat_stable: assert property (@(posedge clk) rst || !launch || !shift);
+  always @(posedge clk) begin
+    reset_edges <= rst ? reset_edges + 1 : 0;
+    if (rst && reset_edges >= 4) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
+  a_start_head: assert property (@(posedge clk) rst || !reset_seen || !active_q || head_valid);
+
+  a_beat_stable: assert property (@(posedge clk) rst || !reset_seen || !launch || !shift);
+`endif
 
 endmodule

@@ -175,12 +175,27 @@ module knn_sel_control
   assign read_half = read_half_q;
 
   // CHECKS
-  a_write_unread: assert property (@(posedge clk) rst || !write_enable_q || !unread_q[write_addr_q[5]]);
+`ifndef SYNTHESIS
+  // The checks start once rst has been asserted on five edges in a row. The
+  // reset reaches a partition through four flops, whose random start can
+  // assert rst for a few edges before the true reset arrives.
+  int unsigned reset_edges = 0;
+  logic        reset_seen  = 1'b0;
 
-  a_final_unread: assert property (@(posedge clk) rst || !final_q || !unread_q[final_half_q]);
+  always @(posedge clk) begin
+    reset_edges <= rst ? reset_edges + 1 : 0;
+    if (rst && reset_edges >= 4) begin
+      reset_seen <= 1'b1;
+    end
+  end
 
-  a_release_unread: assert property (@(posedge clk) rst || !list_release || unread_q[read_half_q]);
+  a_write_unread: assert property (@(posedge clk) rst || !reset_seen || !write_enable_q || !unread_q[write_addr_q[5]]);
 
-  a_step_k: assert property (@(posedge clk) rst || !start || (step_k != '0 && step_k <= K_WIDTH'(MAX_K)));
+  a_final_unread: assert property (@(posedge clk) rst || !reset_seen || !final_q || !unread_q[final_half_q]);
+
+  a_release_unread: assert property (@(posedge clk) rst || !reset_seen || !list_release || unread_q[read_half_q]);
+
+  a_step_k: assert property (@(posedge clk) rst || !reset_seen || !start || (step_k != '0 && step_k <= K_WIDTH'(MAX_K)));
+`endif
 
 endmodule

@@ -74,14 +74,29 @@ module knn_sel_queue
   assign head_empty = empty_q[head_ptr_q[0]];
 
   // CHECKS
-  a_overflow: assert property (@(posedge clk) rst || !push || occupancy != 2'(DEPTH));
+`ifndef SYNTHESIS
+  // The checks start once rst has been asserted on five edges in a row. The
+  // reset reaches a partition through four flops, whose random start can
+  // assert rst for a few edges before the true reset arrives.
+  int unsigned reset_edges = 0;
+  logic        reset_seen  = 1'b0;
 
-  a_fetch_underflow: assert property (@(posedge clk) rst || !fetch_advance || fetch_valid);
+  always @(posedge clk) begin
+    reset_edges <= rst ? reset_edges + 1 : 0;
+    if (rst && reset_edges >= 4) begin
+      reset_seen <= 1'b1;
+    end
+  end
 
-  a_head_underflow: assert property (@(posedge clk) rst || !head_pop || head_valid);
+  a_overflow: assert property (@(posedge clk) rst || !reset_seen || !push || occupancy != 2'(DEPTH));
 
-  a_head_fetched: assert property (@(posedge clk) rst || !head_pop || head_ptr_q != fetch_ptr_q);
+  a_fetch_underflow: assert property (@(posedge clk) rst || !reset_seen || !fetch_advance || fetch_valid);
 
-  a_legal_k: assert property (@(posedge clk) rst || !push || (push_k != '0 && push_k <= K_WIDTH'(MAX_K)));
+  a_head_underflow: assert property (@(posedge clk) rst || !reset_seen || !head_pop || head_valid);
+
+  a_head_fetched: assert property (@(posedge clk) rst || !reset_seen || !head_pop || head_ptr_q != fetch_ptr_q);
+
+  a_legal_k: assert property (@(posedge clk) rst || !reset_seen || !push || (push_k != '0 && push_k <= K_WIDTH'(MAX_K)));
+`endif
 
 endmodule

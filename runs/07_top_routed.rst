@@ -154,6 +154,8 @@ Not run or not met
   all ones, and a condition forced bad 20 edges after reset still fired in
   both modules tried. Any such guard removes three empty ``always`` blocks from synthesis's view, which
   changes the tile's netlist by three buffers, so it lands after this run and
-  takes effect at the next rebuild of every level.
+  takes effect at the next rebuild of every level. Run with it on the
+  netlists of runs 06 and 07 (``signoff run ... --only gatesim``), the
+  gate-level check passed all 24 of its runs at each of the three levels.
 * The partitions' sign-off runs are those of run 06, and still end OPEN, so
   the top's ``levels`` check is open.

@@ -17,7 +17,9 @@ end SIGNOFF OPEN, with DRC, LVS, equivalence, bench, coverage and mutants
 passing at every level and every miss listed in `signoff/pending`: setup and
 hold by a few ps at the top and by up to 31 ps in the selector, clock and data
 slew, gate-level simulation, IR drop at the selector and the top, the tile's
-five router markers, and the top's copy of the partitions' LEF. No level has
+five router markers, and the top's copy of the partitions' LEF. The
+gate-level misses are mended in the RTL since (see below), and that check now
+passes on the same netlists. No level has
 yet had repair on extracted parasitics. Flat timing across the levels misses
 by 14.8 ps at SS and FF.
 
@@ -27,6 +29,13 @@ The RTL is frozen at commit `2652486`. From that commit on, an RTL change
 names in its commit message the report, review item or failing test that
 calls for it. The outlines of every level (die and core) are given in the
 specification, section Floorplan.
+
+Since the freeze, the commit after run 07's record holds the RTL's assertions
+off until a module's reset has been asserted on five edges in a row, in
+simulation only, because the sign-off command's gate-level runs stopped at
+cycle 0 at every level. Synthesis no longer sees three empty `always` blocks,
+which changes the tile's netlist by three buffers, so the layouts of runs 06
+and 07 predate this RTL and every level is rebuilt in the next pass.
 
 ## Targets and results
 
