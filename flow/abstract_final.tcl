@@ -20,7 +20,7 @@ read_spef ${level}_$view.spef
 # VIEWS
 write_timing_model -library_name ${level}_$view -cell_name $level ${level}_$view.lib
 if {$corner eq "ss"} {
-  write_abstract_lef -bloat_occupied_layers $level.lef
+  write_partition_lef $level.lef
 }
 
 # CLOCK LATENCY

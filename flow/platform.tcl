@@ -42,3 +42,33 @@ proc load_checkpoint {} {
   set_layer_rc -layer M8 -resistance 8.4e-3 -capacitance 1.4e-1
   set_layer_rc -layer M9 -resistance 8.9e-3 -capacitance 1.4e-1
 }
+
+# PARTITION ABSTRACT
+# The abstract's obstructions on implant layers follow the Vt mix, which repair changes after placement, so the
+# placed and routed views of one partition differed there. Routing sees only metal and cuts, so implants are left out.
+proc write_partition_lef {file_name} {
+  write_abstract_lef -bloat_occupied_layers $file_name.tmp
+  set implants {}
+  foreach layer [[ord::get_db_tech] getLayers] {
+    if {[$layer getType] eq "IMPLANT"} {
+      lappend implants [$layer getName]
+    }
+  }
+  set source [open $file_name.tmp]
+  set sink [open $file_name w]
+  set skipping 0
+  foreach line [split [string trimright [read $source] \n] \n] {
+    if {[regexp {^\s*LAYER\s+(\S+)\s*;} $line -> layer]} {
+      set skipping [expr {$layer in $implants}]
+    } elseif {![regexp {^\s*RECT\s} $line]} {
+      set skipping 0
+    }
+    if {!$skipping} {
+      puts $sink $line
+    }
+  }
+  close $source
+  close $sink
+  file delete $file_name.tmp
+}
+
