@@ -3,6 +3,7 @@
   "files": [
     "rtl/knn_pkg.sv",
     "rtl/knn_station.sv",
+    "rtl/knn_check_guard.sv",
     "rtl/knn_clock_gate.sv",
     "rtl/knn_sram_256x128.sv",
     "rtl/knn_sram_256x64.sv",
@@ -32,6 +33,7 @@
     "files": [
       "rtl/knn_pkg.sv",
       "rtl/knn_station.sv",
+      "rtl/knn_check_guard.sv",
       "rtl/knn_clock_gate.sv",
       "rtl/knn_sram_64x64_2p.sv",
       "rtl/knn_sel_queue.sv",

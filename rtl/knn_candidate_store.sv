@@ -101,18 +101,9 @@ module knn_candidate_store
 
   // CHECKS
 `ifndef SYNTHESIS
-  // The checks start once rst has been asserted on five edges in a row. The
-  // reset reaches a partition through four flops, whose random start can
-  // assert rst for a few edges before the true reset arrives.
-  int unsigned reset_edges = 0;
-  logic        reset_seen  = 1'b0;
+  logic reset_seen;
 
-  always @(posedge clk) begin
-    reset_edges <= rst ? reset_edges + 1 : 0;
-    if (rst && reset_edges >= 4) begin
-      reset_seen <= 1'b1;
-    end
-  end
+  knn_check_guard u_check_guard (.clk(clk), .rst(rst), .armed(reset_seen));
 
   always @(posedge clk) begin
     if (!rst && reset_seen) begin
