@@ -35,15 +35,21 @@ set east_x [expr {$west_x + $sram_width + 0.6 * $free}]
 set east_x [expr {round($east_x / 0.054) * 0.054}]
 set outer_x [expr {$right - $strip - $sram_width}]
 
+# STACKING
+# Pin 0 of every SRAM lies 0.048 um above its bottom edge. With SRAMs abutting in a column, the wire to that pin came
+# within 0.048 um of the lower SRAM's M4 obstruction, and the router left an M4 spacing marker at each such pin (run
+# 06). Stacked SRAMs keep four tracks apart, less than a cell row, so no row is cut into the gap.
+set gap [expr {4 * $track}]
+
 # CANDIDATE SRAMS
-set y $top
+set y [expr {$top + $gap}]
 foreach name [lrange $candidates 0 1] {
-  set y [expr {$y - 84.0}]
+  set y [expr {$y - 84.0 - $gap}]
   place_macro -macro_name $name -location [list $west_x $y] -orientation MY -exact
 }
-set y $top
+set y [expr {$top + $gap}]
 foreach name [lrange $candidates 2 3] {
-  set y [expr {$y - 84.0}]
+  set y [expr {$y - 84.0 - $gap}]
   place_macro -macro_name $name -location [list $east_x $y] -orientation R0 -exact
 }
 
@@ -51,6 +57,6 @@ foreach name [lrange $candidates 2 3] {
 set y [expr {$top - 42.0}]
 place_macro -macro_name [lindex $norms 0] -location [list $outer_x $y] -orientation R0 -exact
 foreach name $distances {
-  set y [expr {$y - 42.0}]
+  set y [expr {$y - 42.0 - $gap}]
   place_macro -macro_name $name -location [list $outer_x $y] -orientation R0 -exact
 }
