@@ -88,6 +88,83 @@ if {[file exists $::env(FLOW_DIR)/$level/cts.tcl]} {
   source $::env(FLOW_DIR)/$level/cts.tcl
 }
 
+# SLOW CLOCK NETS
+# Sign-off holds every register's and SRAM's clock pin to 60 ps of slew at TT. The tree builder left some nets with
+# sinks up to 100 um apart: a branch of a gated clock whose registers lay far from the branch point, and a leaf that
+# took the clock pins of three SRAMs across the tile's north edge (166 ps at TT in run 06). Wherever such a pin's slew
+# at SS exceeds the bound on placement wires, the net's sinks beyond half the farthest one's distance from the driver
+# get a buffer of their own, set at their centre. Where the net's driver is a tree buffer, the new buffer is driven
+# from that buffer's input, beside it, so that the moved sinks keep their latency; behind a clock gate it hangs on
+# the gated net. A partition's clock pin keeps the buffers that the level's own steps balanced. SS slews read about
+# 1.5 times TT here.
+set clock_slew_bound_ps 70
+proc tree_cell {inst} {
+  return [regexp {^(BUF|INV|CKINV)} [[$inst getMaster] getName]]
+}
+proc split_slow_clock_nets {bound_ps round} {
+  global block
+  set micron [$block getDbUnitsPerMicron]
+  set_propagated_clock [all_clocks]
+  estimate_parasitics -placement
+  set split 0
+  set nets [$block getNets]
+  foreach net $nets {
+    if {[$net getSigType] ne "CLOCK" || [$net isSpecial]} {
+      continue
+    }
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+      continue
+    }
+    lassign [$driver getAvgXY] found driver_x driver_y
+    set sinks {}
+    set worst 0.0
+    foreach iterm [$net getITerms] {
+      if {$iterm eq $driver || ![$iterm isInputSignal] || [tree_cell [$iterm getInst]]
+        || [[[$iterm getInst] getMaster] getName] in $::env(PARTITIONS)} {
+        continue
+      }
+      set pin [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+      set worst [expr {max($worst, [get_property $pin slew_max])}]
+      lassign [$iterm getAvgXY] found x y
+      lappend sinks [list $pin [expr {abs($x - $driver_x) + abs($y - $driver_y)}] $x $y]
+    }
+    if {[llength $sinks] == 0 || $worst <= $bound_ps} {
+      continue
+    }
+    set farthest [tcl::mathfunc::max {*}[lmap sink $sinks {lindex $sink 1}]]
+    set far [lmap sink $sinks {expr {[lindex $sink 1] > 0.5 * $farthest ? $sink : [continue]}}]
+    if {[llength $far] == 0} {
+      continue
+    }
+    set x [expr {double([::tcl::mathop::+ {*}[lmap sink $far {lindex $sink 2}]]) / [llength $far]}]
+    set y [expr {double([::tcl::mathop::+ {*}[lmap sink $far {lindex $sink 3}]]) / [llength $far]}]
+    insert_buffer -buffer_cell BUFx12_ASAP7_75t_L -load_pins [lmap sink $far {lindex $sink 0}] \
+      -location [list [expr {$x / $micron}] [expr {$y / $micron}]] -buffer_name clock_split_${round}_$split \
+      -net_name clock_split_${round}_${split}_net
+    set new_net [[sta::sta_to_db_pin [lindex $far 0 0]] getNet]
+    $new_net setSigType CLOCK
+    set buffer [[$new_net getFirstOutput] getInst]
+    set source $net
+    set driver_inst [$driver getInst]
+    if {[string match BUF* [[$driver_inst getMaster] getName]]} {
+      set source [[$driver_inst findITerm A] getNet]
+      [$buffer findITerm A] disconnect
+      [$buffer findITerm A] connect $source
+    }
+    puts [format "%s: worst sink slew %.1f ps, %d of %d sinks moved to %s on %s" [$net getName] $worst [llength $far] \
+      [llength $sinks] [$buffer getName] [$source getName]]
+    incr split
+  }
+  return $split
+}
+for {set round 0} {$round < 3} {incr round} {
+  if {[split_slow_clock_nets $clock_slew_bound_ps $round] == 0} {
+    break
+  }
+  detailed_placement
+}
+
 # PORT BUDGETS
 # The SDC measures its port delays from the mean clock arrival once the tree is built.
 estimate_parasitics -placement
