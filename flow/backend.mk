@@ -5,13 +5,13 @@
 
 # BACK-END STAGES
 # The same checkpoint convention as the front end. From the clock tree on, each session loads SS and FF together.
-# The ECO stage, which repairs what extraction shows on the routed database and routes the nets it touched, stands
-# outside the chain: its detailed route re-routed the whole tile and then crashed (run 06), so finish reads the
-# routed database as it is.
+# The ECO stage repairs what extraction shows on the routed database and routes the level again from fresh global
+# routes. It stands outside the chain until it has run clean: its first form re-routed the whole tile and crashed
+# (run 06), so finish reads the routed database as it is.
 $(eval $(call stage,cts,5_place.odb,6_1_cts.odb,flow/corners.tcl flow/$$*/cts.tcl,FINAL_VIEWS))
 $(eval $(call stage,global_route,6_1_cts.odb,6_2_grt.odb,flow/corners.tcl flow/$$*/global_route.tcl,FINAL_VIEWS))
 $(eval $(call stage,route,6_2_grt.odb,6_3_route.odb,flow/corners.tcl,FINAL_VIEWS))
-$(eval $(call stage,eco,6_3_route.odb,6_4_eco.odb,flow/corners.tcl,FINAL_VIEWS))
+$(eval $(call stage,eco,6_3_route.odb,6_4_eco.odb,flow/corners.tcl flow/$$*/global_route.tcl,FINAL_VIEWS))
 $(eval $(call stage,finish,6_3_route.odb,6_final.odb,flow/corners.tcl,FINAL_VIEWS))
 $(eval $(call stage,report,6_final.odb,6_report.timing,flow/corners.tcl,FINAL_VIEWS))
 

@@ -3,15 +3,38 @@ set ::clock_tree_built 1
 read_sdc $root/constraints/$level.sdc
 
 # EXTRACTED PARASITICS
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-write_spef 6_4_eco_before.spef
-foreach corner {slow fast} {
-  read_spef -corner $corner 6_4_eco_before.spef
+# The routed wires are extracted with the kit's rules and each corner reads the SPEF on its own, as the report does.
+proc extracted {name} {
+  global platform
+  define_process_corner -ext_model_index 0 X
+  extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+  write_spef $name.spef
+  foreach corner {slow fast} {
+    read_spef -corner $corner $name.spef
+  }
 }
-write_slack 6_4_eco_before.timing
-report_checks -path_delay min -group_path_count 10 -format full_clock_expanded > 6_4_eco_before.paths
-report_checks -path_delay max -group_path_count 10 -format full_clock_expanded >> 6_4_eco_before.paths
+
+proc mode {name} {
+  global root level
+  set ::MODE $name
+  if {$name eq "shift"} {
+    unset_case_analysis [get_ports scan_en]
+  }
+  read_sdc $root/constraints/$level.sdc
+}
+
+proc reports {name} {
+  mode shift
+  write_slack ${name}_shift.timing
+  mode func
+  write_slack ${name}.timing
+  report_checks -path_delay max -group_path_count 10 -format full_clock_expanded -fields {slew cap fanout} > $name.paths
+  report_checks -path_delay min -group_path_count 10 -format full_clock_expanded >> $name.paths
+  report_check_types -max_slew -max_capacitance -max_fanout -violators >> $name.paths
+}
+
+extracted 6_4_eco_before
+reports 6_4_eco_before
 
 # PLACEMENT BEFORE THE CHANGE
 proc placement {} {
@@ -23,11 +46,10 @@ proc placement {} {
 }
 set before [placement]
 
-# REPAIR
-# Margins are those of sign-off's own extraction, plus a few ps for the wires that the change moves.
-set hold_margin 5
-global_route -start_incremental
+# Fillers would block every new or resized cell.
+remove_fillers
 
+# DELAY CELLS ON SETUP PATHS
 # Hold repair at the clock tree put chains of the largest delay cells on some port paths, which then miss setup with
 # routed wires. Each delay cell on a failing setup path becomes the smallest one, and hold repair below adds back
 # what hold still needs.
@@ -49,7 +71,18 @@ dict for {name master} $smallest {
   replace_cell [get_cells $name] [lindex [get_lib_cells */$master] 0]
 }
 puts "delay cells made smallest: [dict size $smallest]"
+
+# REPAIR ON EXTRACTED WIRES
+# Margins: setup 5 ps and hold 10 ps, since hold inside a partition read a few ps worse in flat timing than alone, and
+# the re-route below moves wires. Slew is repaired with a margin in both modes: in func the scan enable is a constant,
+# which repair leaves alone, so its pins are only seen in shift.
+set hold_margin 10
+repair_design -slew_margin 15 -cap_margin 10
 repair_timing -setup -hold -setup_margin 5 -hold_margin $hold_margin -verbose
+mode shift
+repair_design -slew_margin 15 -cap_margin 10
+repair_timing -hold -hold_margin $hold_margin -verbose
+mode func
 
 # Repair leaves a register that an input port drives directly, so it gets a delay cell in front of its D pin.
 set index 0
@@ -70,7 +103,6 @@ puts "port hold cells: $index"
 
 # LEGALIZATION
 # Cells that the change did not touch are held in place, so that only new and resized cells move.
-set block [ord::get_db_block]
 foreach inst [$block getInsts] {
   set name [$inst getName]
   if {[dict exists $before $name] && [dict get $before $name] eq [list {*}[$inst getLocation] [[$inst getMaster] getName]] \
@@ -85,60 +117,48 @@ foreach inst [$block getInsts] {
   }
 }
 check_placement -verbose
+global_connect
 
-# REROUTE
-# Every net on a new, moved or resized cell loses its wires and is routed again.
-set touched {}
+set changed 0
 foreach inst [$block getInsts] {
   set name [$inst getName]
-  if {[dict exists $before $name] && [dict get $before $name] eq [list {*}[$inst getLocation] [[$inst getMaster] getName]]} {
+  if {![dict exists $before $name] || [dict get $before $name] ne [list {*}[$inst getLocation] [[$inst getMaster] getName]]} {
+    incr changed
+  }
+}
+puts "cells new, moved or resized: $changed"
+
+# RE-ROUTE
+# Routing only the touched nets on the routed tile stopped the router with a broken net it had not been given and a
+# crash (run 06). Every signal wire is therefore taken up, the whole level is routed globally again on the repaired
+# netlist, and the detailed router starts from those guides.
+set destroyed 0
+foreach net [$block getNets] {
+  if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} {
     continue
   }
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net ne "NULL" && ![$net isSpecial] && [$net getSigType] ni {POWER GROUND}} {
-      dict set touched [$net getName] $net
-    }
-  }
-}
-
-# Nets that the router left in a violation lose their wires too, so that it starts them afresh.
-if {[file exists 6_3_route_drc.rpt]} {
-  set source [open 6_3_route_drc.rpt]
-  foreach line [split [read $source] \n] {
-    if {![string match *srcs:* $line]} {
-      continue
-    }
-    foreach token [regexp -all -inline {net:\S+} $line] {
-      set net [$block findNet [string range $token 4 end]]
-      if {$net ne "NULL" && ![$net isSpecial]} {
-        dict set touched [$net getName] $net
-      }
-    }
-  }
-  close $source
-}
-dict for {name net} $touched {
   if {[$net getWire] ne "NULL"} {
     odb::dbWire_destroy [$net getWire]
+    incr destroyed
   }
 }
-puts "nets routed again: [dict size $touched]"
-global_route -end_incremental -congestion_report_file 6_4_eco_congestion.rpt
-
-# The router runs again only if there is something to route or to mend.
-set source [open 6_3_route.drc]
-regexp {router_violations (\d+)} [read $source] -> violations
-close $source
-if {[dict size $touched] || $violations} {
-  detailed_route \
-    -output_drc 6_4_eco_drc.rpt \
-    -droute_end_iter 12 \
-    -verbose 1
-  set violations [detailed_route_num_drvs]
+puts "signal wires taken up: $destroyed"
+set route_options {}
+if {[file exists $::env(FLOW_DIR)/$level/global_route.tcl]} {
+  source $::env(FLOW_DIR)/$level/global_route.tcl
 }
+set_global_routing_layer_adjustment M2-$::env(TOP_LAYER) 0.25
+pin_access
+global_route -congestion_report_file 6_4_eco_congestion.rpt -verbose {*}$route_options
+detailed_route \
+  -output_drc 6_4_eco_drc.rpt \
+  -droute_end_iter 20 \
+  -verbose 1
 set report [open 6_4_eco.drc w]
-puts $report "router_violations $violations"
+puts $report "router_violations [detailed_route_num_drvs]"
 close $report
-
 write_db $::env(OUTPUT)
+
+# TIMING AFTER THE CHANGE
+extracted 6_4_eco_after
+reports 6_4_eco
