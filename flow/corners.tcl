@@ -57,3 +57,18 @@ proc write_slack {file} {
   }
   close $report
 }
+
+# GLOBAL ROUTE
+# A level may add its own steps and set route_options in a script of its own. Returns the options, which a later
+# incremental route needs too.
+proc route_globally {report} {
+  global level block
+  set route_options {}
+  if {[file exists $::env(FLOW_DIR)/$level/global_route.tcl]} {
+    source $::env(FLOW_DIR)/$level/global_route.tcl
+  }
+  set_global_routing_layer_adjustment M2-$::env(TOP_LAYER) 0.25
+  pin_access
+  global_route -congestion_report_file $report -verbose {*}$route_options
+  return $route_options
+}

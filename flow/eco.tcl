@@ -143,13 +143,7 @@ foreach net [$block getNets] {
   }
 }
 puts "signal wires taken up: $destroyed"
-set route_options {}
-if {[file exists $::env(FLOW_DIR)/$level/global_route.tcl]} {
-  source $::env(FLOW_DIR)/$level/global_route.tcl
-}
-set_global_routing_layer_adjustment M2-$::env(TOP_LAYER) 0.25
-pin_access
-global_route -congestion_report_file 6_4_eco_congestion.rpt -verbose {*}$route_options
+route_globally 6_4_eco_congestion.rpt
 detailed_route \
   -output_drc 6_4_eco_drc.rpt \
   -droute_end_iter 20 \

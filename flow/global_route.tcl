@@ -34,14 +34,7 @@ foreach inst [$block getInsts] {
 }
 
 # GLOBAL ROUTE
-# A level may set route_options in a script of its own.
-set route_options {}
-if {[file exists $::env(FLOW_DIR)/$level/global_route.tcl]} {
-  source $::env(FLOW_DIR)/$level/global_route.tcl
-}
-set_global_routing_layer_adjustment M2-$::env(TOP_LAYER) 0.25
-pin_access
-global_route -congestion_report_file 6_2_grt_congestion.rpt -verbose {*}$route_options
+set route_options [route_globally 6_2_grt_congestion.rpt]
 
 # REPAIR ON ROUTED PARASITICS
 estimate_parasitics -global_routing
