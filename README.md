@@ -101,6 +101,8 @@ Other targets:
   scan shift (`make scan-sim`).
 * `make eco-tile` and `make eco-selector` run the ECO stage on a routed
   partition. It is not in the chain: its detailed route crashed in run 06.
+  It has since been rewritten to route the whole level again from fresh
+  global routes, and has not been run in that form.
 * `make bump-sources` writes the IR analysis' feed points, which follow the
   top's M9 straps, into `signoff/knn_top.toml`.
 * `make stage-checks-fails`, `check-floorplan-fails`, `scan-sim-fails`,
