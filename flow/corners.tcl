@@ -72,3 +72,15 @@ proc route_globally {report} {
   global_route -congestion_report_file $report -verbose {*}$route_options
   return $route_options
 }
+
+# EXTRACTED PARASITICS
+# The kit has one set of extraction rules. Each corner reads the SPEF on its own, which matched sign-off's hold at FF.
+proc read_extracted {name} {
+  global platform
+  define_process_corner -ext_model_index 0 X
+  extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+  write_spef $name.spef
+  foreach corner {slow fast} {
+    read_spef -corner $corner $name.spef
+  }
+}

@@ -2,18 +2,6 @@ source $::env(FLOW_DIR)/corners.tcl
 set ::clock_tree_built 1
 read_sdc $root/constraints/$level.sdc
 
-# EXTRACTED PARASITICS
-# The routed wires are extracted with the kit's rules and each corner reads the SPEF on its own, as the report does.
-proc extracted {name} {
-  global platform
-  define_process_corner -ext_model_index 0 X
-  extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-  write_spef $name.spef
-  foreach corner {slow fast} {
-    read_spef -corner $corner $name.spef
-  }
-}
-
 proc mode {name} {
   global root level
   set ::MODE $name
@@ -33,7 +21,7 @@ proc reports {name} {
   report_check_types -max_slew -max_capacitance -max_fanout -violators >> $name.paths
 }
 
-extracted 6_4_eco_before
+read_extracted 6_4_eco_before
 reports 6_4_eco_before
 
 # PLACEMENT BEFORE THE CHANGE
@@ -45,9 +33,6 @@ proc placement {} {
   return $found
 }
 set before [placement]
-
-# Fillers would block every new or resized cell.
-remove_fillers
 
 # DELAY CELLS ON SETUP PATHS
 # Hold repair at the clock tree put chains of the largest delay cells on some port paths, which then miss setup with
@@ -154,5 +139,5 @@ close $report
 write_db $::env(OUTPUT)
 
 # TIMING AFTER THE CHANGE
-extracted 6_4_eco_after
+read_extracted 6_4_eco_after
 reports 6_4_eco

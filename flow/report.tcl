@@ -3,14 +3,7 @@ set ::clock_tree_built 1
 read_sdc $root/constraints/$level.sdc
 
 # PARASITICS
-# The kit has one set of extraction rules. Each corner reads the SPEF on its own, which matched sign-off's hold at FF.
-set rules $platform/rcx_patterns.rules
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $rules
-write_spef 6_final.spef
-foreach corner {slow fast} {
-  read_spef -corner $corner 6_final.spef
-}
+read_extracted 6_final
 
 # FUNC
 read_sdc $root/constraints/$level.sdc
