@@ -149,9 +149,19 @@ hold is unrepaired. Area is the standard-cell area of the level, macros aside.
      - 0
      - 0; DRC clean
      - 2,419
+   * - 08
+     - tile, selector
+     - ``615d231`` RTL; flow of ``c570888`` to ``367d6a5``
+     - tile detailed route (not kept); selector global route
+     - -119.6 (tile, extracted); -12.0 (selector, GRT)
+     - -429.1; -23.1
+     - -1.3 (tile, FF); -4.4 (selector, FF)
+     - 
+     - 0 (tile, router)
+     - 
 
 Records: ``01_columns.rst``, ``02_selector_fanout.rst``, ``03_placement.rst``,
 ``04_partition_back_end.rst``, ``05_selector_on_track.rst``,
-``06_first_full_pass.rst``, ``07_top_routed.rst``. The sign-off command's main
+``06_first_full_pass.rst``, ``07_top_routed.rst``, ``08_partial_rebuild.rst``. The sign-off command's main
 figures of each level are kept in ``signoff.csv``, which ``signoff run
 --record`` writes.

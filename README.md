@@ -23,6 +23,12 @@ passes on the same netlists. No level has
 yet had repair on extracted parasitics. Flat timing across the levels misses
 by 14.8 ps at SS and FF.
 
+Since run 07 the flow has changed: the tile's SRAMs stand apart, slow clock
+nets are split after the tree is built, and the ECO stage is rewritten. Run 08,
+a rebuild of the partitions with these changes, was cut off before sign-off
+(`runs/08_partial_rebuild.rst`); the figures below are still those of runs 06
+and 07.
+
 ## RTL freeze
 
 The RTL is frozen at commit `2652486`. From that commit on, an RTL change
