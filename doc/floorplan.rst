@@ -30,14 +30,15 @@ selector      4,141 um2    1,873 um2    52%           59.35 x 194.94 um     60.4
 
 For the tile the core width is (2,310 + 8,076) / (0.54 x 194.94) = 98.66 um,
 rounded up to 98.71 um. For the selector it is (4,141 + 1,873) / (0.52 x 194.94)
-= 59.32 um, rounded up to 59.35 um. The floorplan stage recomputes these
-figures from each new netlist and writes them to its area report. The
-selector's cells came out at 4,141 um2 against the 2,600 um2 that the
+= 59.32 um, rounded up to 59.35 um. These outlines were fixed at RTL freeze,
+and each level's floorplan settings carry them as figures. The floorplan stage
+writes the utilization that the frozen netlist gives on them to its area
+report. The selector's cells came out at 4,141 um2 against the 2,600 um2 that the
 specification estimated, so the selector is about 15 um wider than planned.
 
-The top is as wide as its row, and its outline is recomputed from the
-partitions' abstracts whenever they change. With the outlines above it is
-built as follows.
+The top is as wide as its row. Its outline is fixed in the same way, and the
+floorplan stage stops if the partitions' abstracts no longer fit it. With the
+outlines above it is built as follows.
 
 ==================  ==========================================  ==========
 part                derivation                                  um

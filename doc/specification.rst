@@ -446,8 +446,8 @@ top            510.35 x 238.14 um    509.27 x 237.06 um    4 tiles, the selector
 The plan started from 98 x 196 um for a tile, 45 x 196 um for the selector and
 476 x 238 um for the top. The selector's cells came out at 4,141 um2 against an
 estimate of about 2,600 um2, which made it and the top wider. The floorplan
-document derives each figure, and the floorplan stage recomputes the partition
-widths from each new netlist.
+document derives each figure. The outlines are fixed since RTL freeze, and
+utilization is what the frozen cells give on them.
 
 Utilization counts standard cells and macros over the core at the floorplan,
 before scan, taps and repair.

@@ -43,3 +43,7 @@ load_ff = 5.0
 [[goal]]
 figure = "bench_block_cycles"
 max = 8192
+
+[[goal]]
+figure = "die_area_um2"
+max = 121600
