@@ -58,5 +58,13 @@ if {$MODE eq "shift"} {
 }
 set_input_delay {*}$outside -max $outside_max $scan_inputs
 set_input_delay {*}$outside -min $outside_min $scan_inputs
+
+# A scan input reaches only the scan input of its chain's first flop, which the enable deselects in func, so its
+# value is never captured there. The paths get a second cycle rather than none, which keeps those flops constrained.
+# The testbench asserts that scan_en stays low in func.
+if {$MODE eq "func"} {
+  set_multicycle_path -setup 2 -from [get_ports {scan_in[*]}]
+  set_multicycle_path -hold 1 -from [get_ports {scan_in[*]}]
+}
 set_output_delay {*}$outside -max $outside_max [get_ports {scan_out[*]}]
 set_output_delay {*}$outside -min $outside_min [get_ports {scan_out[*]}]

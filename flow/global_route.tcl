@@ -39,7 +39,12 @@ set route_options [route_globally 6_2_grt_congestion.rpt]
 # REPAIR ON ROUTED PARASITICS
 estimate_parasitics -global_routing
 write_slack 6_2_grt_before_repair.timing
-repair_design
+
+# The scan enable is a constant in func, which repair leaves alone, so it is freed for the electrical repair. Slew gets
+# a margin because extracted wires come out longer than the estimate.
+unset_case_analysis [get_ports scan_en]
+repair_design -slew_margin 10 -cap_margin 10
+set_case_analysis 0 [get_ports scan_en]
 repair_timing -setup_margin 10 -hold_margin 10 -verbose
 
 # Cells that repair added or moved are legalized, and only their nets are routed again.

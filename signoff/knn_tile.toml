@@ -21,22 +21,39 @@ sdc = ["constraints/knn_tile.sdc"]
 vars = { MODE = "shift" }
 
 # PORT BUDGETS
-# Every port is registered inside, and the top's side of each boundary path has 60% of the period.
+# Derived per interface in the budgets document. Inputs that another partition launches arrive no earlier than
+# 20 ps after the mean clock arrival, those that the top launches no earlier than 11 ps.
 [[timing.port]]
 name = "*"
 modes = ["func"]
-input_ns = [0.0, 0.563]
-output_ns = [0.0, 0.563]
+input_ns = [0.020, 0.300]
+output_ns = [0.0, 0.640]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 5.0
 
 [[timing.port]]
 name = "*"
 modes = ["shift"]
-input_ns = [0.0, 6.0]
+input_ns = [0.020, 6.0]
 output_ns = [0.0, 6.0]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 5.0
+
+[[timing.port]]
+name = "rst_n"
+input_ns = [0.011, 0.300]
+
+[[timing.port]]
+name = "scan_in*"
+input_ns = [0.011, 0.300]
+
+[[timing.port]]
+name = "load_*"
+input_ns = [0.011, 0.300]
+
+[[timing.port]]
+name = "bcast_*"
+input_ns = [0.011, 0.300]
 
 # MACROS
 [[macro]]
