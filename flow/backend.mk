@@ -1,18 +1,17 @@
-.PHONY: eco-tile eco-selector
+.PHONY: eco-tile eco-selector eco-top
 .PHONY: cts-tile route-tile final-tile gds-tile report-tile signoff-tile abstract-final-tile
 .PHONY: cts-top route-top final-top gds-top report-top signoff-top bump-sources
 .PHONY: cts-selector route-selector final-selector gds-selector report-selector signoff-selector abstract-final-selector
 
 # BACK-END STAGES
 # The same checkpoint convention as the front end. From the clock tree on, each session loads SS and FF together.
-# The ECO stage repairs what extraction shows on the routed database and routes the level again from fresh global
-# routes. It stands outside the chain until it has run clean: its first form re-routed the whole tile and crashed
-# (run 06), so finish reads the routed database as it is.
+# The ECO stage repairs what extraction shows on the routed database at SS and FF together, and routes again only the
+# nets that the change touched.
 $(eval $(call stage,cts,5_place.odb,6_1_cts.odb,flow/corners.tcl flow/$$*/cts.tcl,FINAL_VIEWS))
 $(eval $(call stage,global_route,6_1_cts.odb,6_2_grt.odb,flow/corners.tcl flow/$$*/global_route.tcl,FINAL_VIEWS))
 $(eval $(call stage,route,6_2_grt.odb,6_3_route.odb,flow/corners.tcl,FINAL_VIEWS))
-$(eval $(call stage,eco,6_3_route.odb,6_4_eco.odb,flow/corners.tcl flow/$$*/global_route.tcl,FINAL_VIEWS))
-$(eval $(call stage,finish,6_3_route.odb,6_final.odb,flow/corners.tcl,FINAL_VIEWS))
+$(eval $(call stage,eco,6_3_route.odb,6_4_eco.odb,flow/corners.tcl,FINAL_VIEWS))
+$(eval $(call stage,finish,6_4_eco.odb,6_final.odb,flow/corners.tcl,FINAL_VIEWS))
 $(eval $(call stage,report,6_final.odb,6_report.timing,flow/corners.tcl,FINAL_VIEWS))
 
 # STREAM
@@ -83,6 +82,7 @@ final-top: $(BUILD)/knn_top/6_final.odb
 gds-top: $(BUILD)/knn_top/6_final.gds
 report-top: $(BUILD)/knn_top/6_report.timing
 signoff-top: $(BUILD)/signoff/knn_top/report.json
+eco-top: $(BUILD)/knn_top/6_4_eco.odb
 
 # BUMPS
 # The feed points of the top's IR analysis follow its M9 straps, and are written into its sign-off configuration.

@@ -34,6 +34,21 @@ proc placement {} {
 }
 set before [placement]
 
+proc net_pins {} {
+  set found {}
+  foreach net [[ord::get_db_block] getNets] {
+    dict set found [$net getName] [lsort [lmap iterm [$net getITerms] {
+      string cat [[$iterm getInst] getName] / [[$iterm getMTerm] getName]
+    }]]
+  }
+  return $found
+}
+set pins_before [net_pins]
+
+# The global router takes the routed nets as they are, and routes again only those that the change touches.
+set_global_routing_layer_adjustment M2-$::env(TOP_LAYER) 0.25
+global_route -start_incremental -allow_congestion
+
 # DELAY CELLS ON SETUP PATHS
 # Hold repair at the clock tree put chains of the largest delay cells on some port paths, which then miss setup with
 # routed wires. Each delay cell on a failing setup path becomes the smallest one, and hold repair below adds back
@@ -114,21 +129,36 @@ foreach inst [$block getInsts] {
 puts "cells new, moved or resized: $changed"
 
 # RE-ROUTE
-# Routing only the touched nets on the routed tile stopped the router with a broken net it had not been given and a
-# crash (run 06). Every signal wire is therefore taken up, the whole level is routed globally again on the repaired
-# netlist, and the detailed router starts from those guides.
-set destroyed 0
-foreach net [$block getNets] {
-  if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} {
-    continue
-  }
-  if {[$net getWire] ne "NULL"} {
-    odb::dbWire_destroy [$net getWire]
-    incr destroyed
+# Every net on a cell that is new, moved or resized, and every net whose pins changed, loses its wires, and only those
+# nets are routed again.
+set touched {}
+dict for {name pins} [net_pins] {
+  if {![dict exists $pins_before $name] || [dict get $pins_before $name] ne $pins} {
+    set net [$block findNet $name]
+    if {![$net isSpecial] && [$net getSigType] ni {POWER GROUND}} {
+      dict set touched $name $net
+    }
   }
 }
-puts "signal wires taken up: $destroyed"
-route_globally 6_4_eco_congestion.rpt
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $before $name] && [dict get $before $name] eq [list {*}[$inst getLocation] [[$inst getMaster] getName]]} {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && ![$net isSpecial] && [$net getSigType] ni {POWER GROUND}} {
+      dict set touched [$net getName] $net
+    }
+  }
+}
+dict for {name net} $touched {
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+}
+puts "nets routed again: [dict size $touched]"
+global_route -end_incremental -allow_congestion -congestion_report_file 6_4_eco_congestion.rpt
 detailed_route \
   -output_drc 6_4_eco_drc.rpt \
   -droute_end_iter 20 \
