@@ -6,6 +6,7 @@ BENCH_MODELS := $(sort $(wildcard models/*.v))
 BENCH_RUNS := workload falling q_q_cfg_load_q second_cloud random_ready malformed d8_held \
               reset_mid ties_extremes config_after_load held_blocks split_load
 BENCH_VERILATOR := verilator --binary --timing -Wno-fatal -Irtl
+BENCH_CHECKS := tb/knn_internal_checks.sv
 
 # A run passes when its last line, ahead of the simulator's own report, is BENCH PASS.
 define bench_check
@@ -14,14 +15,14 @@ endef
 
 .PHONY: bench latency model-test
 
-$(BENCH_DIR)/obj/knn_tb: $(BENCH_RTL) $(BENCH_MODELS) tb/knn_tb.sv
+$(BENCH_DIR)/obj/knn_tb: $(BENCH_RTL) $(BENCH_MODELS) $(BENCH_CHECKS) tb/knn_tb.sv
 	mkdir -p $(BENCH_DIR)/obj
-	$(BENCH_VERILATOR) --top-module knn_tb $(BENCH_RTL) $(BENCH_MODELS) tb/knn_tb.sv \
+	$(BENCH_VERILATOR) --top-module knn_tb $(BENCH_RTL) $(BENCH_MODELS) $(BENCH_CHECKS) tb/knn_tb.sv \
 	  -o knn_tb --Mdir $(BENCH_DIR)/obj -j $(BENCH_JOBS)
 
-$(BENCH_DIR)/latency/knn_latency_tb: $(BENCH_RTL) $(BENCH_MODELS) tb/knn_latency_tb.sv
+$(BENCH_DIR)/latency/knn_latency_tb: $(BENCH_RTL) $(BENCH_MODELS) $(BENCH_CHECKS) tb/knn_latency_tb.sv
 	mkdir -p $(BENCH_DIR)/latency
-	$(BENCH_VERILATOR) --top-module knn_latency_tb $(BENCH_RTL) $(BENCH_MODELS) tb/knn_latency_tb.sv \
+	$(BENCH_VERILATOR) --top-module knn_latency_tb $(BENCH_RTL) $(BENCH_MODELS) $(BENCH_CHECKS) tb/knn_latency_tb.sv \
 	  -o knn_latency_tb --Mdir $(BENCH_DIR)/latency -j $(BENCH_JOBS)
 
 bench: $(BENCH_DIR)/obj/knn_tb
@@ -45,3 +46,31 @@ latency: $(BENCH_DIR)/latency/knn_latency_tb
 
 model-test:
 	PYTHONDONTWRITEBYTECODE=1 python3 -m pytest -q -p no:cacheprovider model
+
+# INTERNAL CHECKS ON BROKEN RTL
+# Each case edits one file of a copy of the RTL, and the latency bench on that copy must stop with its message.
+INTERNAL_FAILS_DIR := $(BENCH_DIR)/internal_fails
+INTERNAL_FAILS := bad_staging_clock:knn_candidate_store.sv bad_accumulate:knn_pe.sv
+internal_message_bad_staging_clock := staging word changed while clk was low
+internal_message_bad_accumulate := accumulator changed at an edge with no valid word
+
+.PHONY: internal-checks-fails
+internal-checks-fails:
+	@set -e; for entry in $(INTERNAL_FAILS); do \
+	  case=$${entry%%:*}; file=$${entry#*:}; dir=$(INTERNAL_FAILS_DIR)/$$case; \
+	  rm -rf $$dir && mkdir -p $$dir/rtl; \
+	  cp $(BENCH_RTL) $$dir/rtl/; \
+	  sed -f tests/cases/$$case.sed rtl/$$file > $$dir/rtl/$$file; \
+	  if cmp -s rtl/$$file $$dir/rtl/$$file; then echo "$$case: the edit changed nothing in $$file"; exit 1; fi; \
+	  $(BENCH_VERILATOR) --top-module knn_latency_tb $(addprefix $$dir/,$(BENCH_RTL)) $(BENCH_MODELS) \
+	    $(BENCH_CHECKS) tb/knn_latency_tb.sv -o knn_latency_tb --Mdir $$dir/obj -j $(BENCH_JOBS) > $$dir/build.log 2>&1 || \
+	    { tail -20 $$dir/build.log; exit 1; }; \
+	  $$dir/obj/knn_latency_tb +period_ns=$(BENCH_PERIOD) > $$dir/run.log 2>&1 || true; \
+	  if $(call bench_check,$$dir/run.log); then echo "$$case: the latency bench passed broken RTL"; exit 1; fi; \
+	done
+	@grep -q '$(internal_message_bad_staging_clock)' $(INTERNAL_FAILS_DIR)/bad_staging_clock/run.log || \
+	  { echo "bad_staging_clock: failed without the staging check's message"; exit 1; }
+	@grep -q '$(internal_message_bad_accumulate)' $(INTERNAL_FAILS_DIR)/bad_accumulate/run.log || \
+	  { echo "bad_accumulate: failed without the accumulator check's message"; exit 1; }
+	@grep -h '%Error: .*knn_internal_checks' $(INTERNAL_FAILS_DIR)/*/run.log | head -4
+	@echo "both broken copies tripped their internal check, as they must"

@@ -648,11 +648,39 @@ module knn_tb;
     wait_idle(80000);
   endtask
 
+  // A header of another type whose N, K and D bits would make a legal CONFIG (N 5, K 2, D 3).
+  function automatic logic [255:0] config_lookalike(int kind);
+    logic [255:0] header = traffic.noise();
+    header[3:0] = 4'(kind);
+    header[26:16] = 11'd5;
+    header[37:32] = 6'd2;
+    header[46:40] = 7'd3;
+    return header;
+  endfunction
+
   task automatic run_malformed();
+    int kinds [3] = '{0, QUERY_TYPE, 9};
     ready_mode = READY_RANDOM;
     in_gap_percent = 20;
     send_case("malformed");
     wait_idle(40000);
+
+    // One-beat packets that look like a CONFIG must leave N 24, K 16 and D 40 in force. Each
+    // arrives with no block outstanding, when a legal CONFIG would be applied at once.
+    traffic.config_packet(24, 16, 40);
+    traffic.fill_cloud(0, 24);
+    traffic.load_packet(0, 24);
+    traffic.fill_block();
+    traffic.query_packet();
+    wait_idle(10000);
+    foreach (kinds[i]) begin
+      traffic.send(config_lookalike(kinds[i]), 1'b1);
+      wait_sent(1000);
+      idle(20);
+      traffic.fill_block();
+      traffic.query_packet();
+      wait_idle(10000);
+    end
   endtask
 
   task automatic run_d8_held();
