@@ -74,3 +74,50 @@ internal-checks-fails:
 	  { echo "bad_accumulate: failed without the accumulator check's message"; exit 1; }
 	@grep -h '%Error: .*knn_internal_checks' $(INTERNAL_FAILS_DIR)/*/run.log | head -4
 	@echo "both broken copies tripped their internal check, as they must"
+
+# LATENCY ON THE NETLISTS
+# The top's netlist with the partitions' under it, each written from build/LEVEL/$(LATENCY_STAGE).odb unless
+# LATENCY_NETLISTS names it (LEVEL=FILE), on cell models from the kit's Liberty. Its broadcast and fetch
+# figures must equal those of the RTL run.
+LATENCY_STAGE ?= 6_final
+LATENCY_NETLISTS ?=
+LATENCY_NETLIST_DIR ?= $(BENCH_DIR)/latency_netlist
+LATENCY_NETLIST_VERILATOR := $(BENCH_VERILATOR) -DNETLIST --timescale 1ns/1ps -Wno-lint -Wno-style -Wno-MULTIDRIVEN
+
+LATENCY_RUN_DIR ?= $(LATENCY_NETLIST_DIR)
+
+.PHONY: latency-netlist latency-netlist-run latency-netlist-fails
+latency-netlist: latency
+	@$(MAKE) --no-print-directory latency-netlist-run LATENCY_RUN_DIR=$(LATENCY_NETLIST_DIR)
+
+# Expects the RTL run's log in $(BENCH_DIR)/latency.log.
+latency-netlist-run:
+	$(PYTHON) tb/latency_netlist.py prepare --out $(LATENCY_RUN_DIR) --stage $(LATENCY_STAGE) --threads $(BENCH_JOBS) \
+	  $(addprefix --netlist ,$(LATENCY_NETLISTS))
+	$(LATENCY_NETLIST_VERILATOR) -I$(LATENCY_RUN_DIR) --top-module knn_latency_tb rtl/knn_pkg.sv \
+	  -f $(LATENCY_RUN_DIR)/sources.f tb/knn_latency_tb.sv -o knn_latency_tb --Mdir $(LATENCY_RUN_DIR)/obj \
+	  -j $(BENCH_JOBS) > $(LATENCY_RUN_DIR)/build.log 2>&1 || { tail -20 $(LATENCY_RUN_DIR)/build.log; exit 1; }
+	$(LATENCY_RUN_DIR)/obj/knn_latency_tb +period_ns=$(BENCH_PERIOD) > $(LATENCY_RUN_DIR)/latency.log 2>&1 || true
+	@grep -v '^- ' $(LATENCY_RUN_DIR)/latency.log
+	@status=0; $(call bench_check,$(LATENCY_RUN_DIR)/latency.log) || status=1; \
+	$(PYTHON) tb/latency_netlist.py compare $(BENCH_DIR)/latency.log $(LATENCY_RUN_DIR)/latency.log \
+	  > $(LATENCY_RUN_DIR)/compare.log || status=1; \
+	cat $(LATENCY_RUN_DIR)/compare.log; exit $$status
+
+# The bad top netlist has the broadcast station register of tile 1 replaced by an inverter from its input.
+LATENCY_FAILS_DIR := $(BENCH_DIR)/latency_netlist_fails
+
+latency-netlist-fails: latency
+	$(PYTHON) tb/latency_netlist.py prepare --out $(LATENCY_FAILS_DIR)/good --stage $(LATENCY_STAGE) \
+	  --threads $(BENCH_JOBS) $(addprefix --netlist ,$(LATENCY_NETLISTS)) > $(LATENCY_FAILS_DIR).log 2>&1 || \
+	  { cat $(LATENCY_FAILS_DIR).log; exit 1; }
+	$(PYTHON) tests/cases/bad_latency_station.py $(LATENCY_FAILS_DIR)/good/knn_top.v $(LATENCY_FAILS_DIR)/bad/knn_top.v
+	@if $(MAKE) --no-print-directory latency-netlist-run LATENCY_RUN_DIR=$(LATENCY_FAILS_DIR)/bad \
+	  LATENCY_NETLISTS="knn_top=$(LATENCY_FAILS_DIR)/bad/knn_top.v knn_tile=$(LATENCY_FAILS_DIR)/good/knn_tile.v \
+	  knn_selector=$(LATENCY_FAILS_DIR)/good/knn_selector.v" > $(LATENCY_FAILS_DIR)/bad.log 2>&1; then \
+	  cat $(LATENCY_FAILS_DIR)/bad.log; echo "latency-netlist passed a netlist with a station bypassed"; exit 1; fi
+	@grep -v '^- ' $(LATENCY_FAILS_DIR)/bad/latency.log | grep -v FIGURE
+	@cat $(LATENCY_FAILS_DIR)/bad/compare.log
+	@grep -q '^bcast_latency_tile1 .*DIFFERS' $(LATENCY_FAILS_DIR)/bad/compare.log && \
+	  ! grep -v '^bcast_latency_tile1 ' $(LATENCY_FAILS_DIR)/bad/compare.log | grep -q DIFFERS && \
+	  echo "latency-netlist failed on tile 1's bypassed station alone, as it must"

@@ -51,28 +51,47 @@ module knn_latency_tb;
   // PROBES
   // Stage 0 is the bank read, 1 the bank output register, 2 the station, 3 the tile
   // input register and 4 the first array row.
+  logic bank_read_probe;
+  logic bank_out_probe;
+  logic [TILES-1:0] station_probe;
+  logic [TILES-1:0] tile_input_probe;
+  logic [TILES-1:0] first_row_probe;
+  logic [TILES-1:0] request_probe;
+  logic [TILES-1:0] row_probe;
+  logic accept_probe;
+
+`ifdef NETLIST
+  // The registers are found in the netlists by tb/latency_netlist.py. The merge units'
+  // accept flag has no load and is removed by synthesis, so the compare is left to the RTL.
+  `include "latency_probes.svh"
+  assign accept_probe = 1'b0;
+`else
+  assign bank_read_probe = dut.u_query_bank.read_valid;
+  assign bank_out_probe = dut.u_query_bank.out_valid;
+  assign station_probe = {dut.u_bcast_station3.out_valid, dut.u_bcast_station2.out_valid,
+                          dut.u_bcast_station1.out_valid, dut.u_bcast_station0.out_valid};
+  assign tile_input_probe = {dut.u_tile3.bcast_valid_q, dut.u_tile2.bcast_valid_q,
+                             dut.u_tile1.bcast_valid_q, dut.u_tile0.bcast_valid_q};
+  assign first_row_probe = {dut.u_tile3.u_array.first_row_valid, dut.u_tile2.u_array.first_row_valid,
+                            dut.u_tile1.u_array.first_row_valid, dut.u_tile0.u_array.first_row_valid};
+  assign request_probe = {dut.u_selector.req3_valid, dut.u_selector.req2_valid,
+                          dut.u_selector.req1_valid, dut.u_selector.req0_valid};
+  assign row_probe = dut.u_selector.row_valid_q;
+  assign accept_probe = dut.u_selector.g_merge[0].u_merge.accept_valid;
+`endif
+
   logic [STAGES-1:0] broadcast [TILES];
   logic [TILES-1:0] request;
   logic [TILES-1:0] row;
   logic accept;
 
   always_comb begin
-    broadcast[0] = {dut.u_tile0.u_array.first_row_valid, dut.u_tile0.bcast_valid_q,
-                    dut.u_bcast_station0.out_valid, dut.u_query_bank.out_valid,
-                    dut.u_query_bank.read_valid};
-    broadcast[1] = {dut.u_tile1.u_array.first_row_valid, dut.u_tile1.bcast_valid_q,
-                    dut.u_bcast_station1.out_valid, dut.u_query_bank.out_valid,
-                    dut.u_query_bank.read_valid};
-    broadcast[2] = {dut.u_tile2.u_array.first_row_valid, dut.u_tile2.bcast_valid_q,
-                    dut.u_bcast_station2.out_valid, dut.u_query_bank.out_valid,
-                    dut.u_query_bank.read_valid};
-    broadcast[3] = {dut.u_tile3.u_array.first_row_valid, dut.u_tile3.bcast_valid_q,
-                    dut.u_bcast_station3.out_valid, dut.u_query_bank.out_valid,
-                    dut.u_query_bank.read_valid};
-    request = {dut.u_selector.req3_valid, dut.u_selector.req2_valid,
-               dut.u_selector.req1_valid, dut.u_selector.req0_valid};
-    row = dut.u_selector.row_valid_q;
-    accept = dut.u_selector.g_merge[0].u_merge.accept_valid;
+    for (int t = 0; t < TILES; t++) begin
+      broadcast[t] = {first_row_probe[t], tile_input_probe[t], station_probe[t], bank_out_probe, bank_read_probe};
+    end
+    request = request_probe;
+    row = row_probe;
+    accept = accept_probe;
   end
 
   // MEASUREMENT
@@ -243,11 +262,15 @@ module knn_latency_tb;
     end
 
     // accept-or-drop compare
+`ifdef NETLIST
+    $display("compare not measured: the netlist has no accept flag");
+`else
     $display("rows last in the input registers at cycle %0d, accept at cycle %0d", rows_last, accept_first);
     $display("FIGURE compare_cycles %0d", accept_first - rows_last);
     if (rows_last < 0 || accept_first < 0 || accept_first - rows_last != COMPARE_CYCLES) begin
       fail($sformatf("compare takes %0d cycles, not %0d", accept_first - rows_last, COMPARE_CYCLES));
     end
+`endif
 
     if (errors == 0) begin
       $display("BENCH PASS");
