@@ -154,7 +154,7 @@ class Graph:
                 found.add(("cell", instance))
                 continue
             for other, other_net in pins.items():
-                if (instance, other) != (instance, pin) and self.driver.get(other_net) != (instance, other):
+                if other != pin and self.driver.get(other_net) != (instance, other):
                     stack.append(other_net)
         return found
 
@@ -187,10 +187,9 @@ class Graph:
         return {name for name in registers if reaches[name] <= {("port", reset_port)}}
 
     def successor(self, source, reset):
-        # The one register whose input is the source alone, besides the reset.
-        found = [name for name in self.registers()
-                 if {s for s in self.register_sources(name) if not (s[0] == "cell" and s[1] in reset)} == {source}]
-        return found
+        # Registers whose input is the source alone, besides the reset.
+        return [name for name in self.registers()
+                if {s for s in self.register_sources(name) if not (s[0] == "cell" and s[1] in reset)} == {source}]
 
     def output_net(self, instance):
         pins = self.netlist.instances[instance][1]
@@ -222,8 +221,7 @@ def find_probes(netlists, outputs):
     selector = Graph(netlists["knn_selector"], outputs)
     lines = []
 
-    # Bank read and output registers: the register of the query bank that takes what the SRAM's read enable
-    # takes, and the one register fed by it alone.
+    # The bank read register takes what the SRAM's read enable takes, and the output register takes it alone.
     reset = top.reset_registers("rst_n")
     rams = [n for n, (master, _) in top.netlist.instances.items() if master == "fakeregfile_128x64"]
     ram = only_one(rams, "query bank SRAM")
