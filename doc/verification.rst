@@ -167,7 +167,7 @@ mutant                                          answer
 in ingress                                      the parser waits for a header with no block outstanding.
                                                 A one-beat packet of another type whose ignored bits form
                                                 a legal CONFIG then sets N, K and D, and the next block
-                                                came back with K 2 in place of 16 (``runs/91.log``,
+                                                came back with K 2 in place of 16 (``mutants/runs/91.log``,
                                                 10 errors and ``BENCH FAIL``).
 19, clock inverted at the CLK pin of            survives, with the proof below. The rising-edge check on
 ``u_tile1.u_candidates.gen_staging[0]``         the staging word sees it in the own benches
