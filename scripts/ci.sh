@@ -28,6 +28,8 @@ step top-function signoff run signoff/knn_top.toml --only lock,design,bench,cove
 step tile-function signoff run signoff/knn_tile.toml --only lock,design,bench,coverage --out build/ci/knn_tile
 step selector-function signoff run signoff/knn_selector.toml --only lock,design,bench,coverage --out build/ci/knn_selector
 step latency make latency
+step internal-fails make internal-checks-fails
+step scan-en-fails make scan-en-fails
 
 # FLOW
 step tile-flow make ci-flow

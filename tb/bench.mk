@@ -121,3 +121,12 @@ latency-netlist-fails: latency
 	@grep -q '^bcast_latency_tile1 .*DIFFERS' $(LATENCY_FAILS_DIR)/bad/compare.log && \
 	  ! grep -v '^bcast_latency_tile1 ' $(LATENCY_FAILS_DIR)/bad/compare.log | grep -q DIFFERS && \
 	  echo "latency-netlist failed on tile 1's bypassed station alone, as it must"
+
+# SCAN ENABLE IN FUNC
+# The bench holds scan_en low and asserts it, and with scan_en driven high the first run must fail on that check.
+.PHONY: scan-en-fails
+scan-en-fails: $(BENCH_DIR)/obj/knn_tb
+	@$(BENCH_DIR)/obj/knn_tb +test=workload +period_ns=$(BENCH_PERIOD) +scan_en_high > $(BENCH_DIR)/scan_en_high.log 2>&1 || true
+	@if $(call bench_check,$(BENCH_DIR)/scan_en_high.log); then echo "the bench passed with scan_en high"; exit 1; fi
+	@grep -m1 'scan_en is not low in func' $(BENCH_DIR)/scan_en_high.log
+	@echo "the bench failed with scan_en high, as it must"

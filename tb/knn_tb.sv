@@ -302,6 +302,21 @@ module knn_tb;
     end
   endfunction
 
+  // SCAN ENABLE
+  // The top's func constraints give scan-in paths a second cycle, which holds only while scan_en is low. The
+  // scan_en_high argument drives it high to show the check firing.
+  initial begin
+    if ($test$plusargs("scan_en_high")) begin
+      scan_en = 1'b1;
+    end
+  end
+
+  always @(posedge clk) begin
+    if (scan_en !== 1'b0) begin
+      fail("scan_en is not low in func");
+    end
+  end
+
   // Case files come from the Python model. Every beat also goes through this bench's own
   // reference, and the two lists of result beats must agree.
   logic [256:0] case_in [CASE_BEATS];
