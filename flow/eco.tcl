@@ -45,44 +45,75 @@ proc net_pins {} {
 }
 set pins_before [net_pins]
 
-# The global router takes the routed nets as they are, and routes again only those that the change touches.
-set_global_routing_layer_adjustment M2-$::env(TOP_LAYER) 0.25
-global_route -start_incremental -allow_congestion
-
-# DELAY CELLS ON SETUP PATHS
-# Hold repair at the clock tree put chains of the largest delay cells on some port paths, which then miss setup with
-# routed wires. Each delay cell on a failing setup path becomes the smallest one, and hold repair below adds back
-# what hold still needs.
-set smallest {}
-foreach path [find_timing_paths -path_delay max -group_path_count 500 -slack_max 5] {
-  foreach point [get_property $path points] {
-    set pin [get_property $point pin]
-    if {[sta::Pin_is_top_level_port $pin]} {
-      continue
-    }
-    set cell [get_cells -of_objects $pin]
-    set master [get_property $cell ref_name]
-    if {[regexp {^HB[234]xp67_ASAP7_75t_(\w+)$} $master -> vt]} {
-      dict set smallest [get_full_name $cell] HB1xp67_ASAP7_75t_$vt
+# LEGALIZATION
+# Cells that the change did not touch are held in place, so that only new and resized cells move.
+proc legalize_change {} {
+  global before block
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $before $name] && [dict get $before $name] eq [list {*}[$inst getLocation] [[$inst getMaster] getName]]
+      && [$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
     }
   }
+  detailed_placement
+  foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "LOCKED"} {
+      $inst setPlacementStatus PLACED
+    }
+  }
+  check_placement -verbose
 }
-dict for {name master} $smallest {
-  replace_cell [get_cells $name] [lindex [get_lib_cells */$master] 0]
-}
-puts "delay cells made smallest: [dict size $smallest]"
 
-# REPAIR ON EXTRACTED WIRES
-# Margins: setup 5 ps and hold 10 ps, since hold inside a partition read a few ps worse in flat timing than alone, and
-# the re-route below moves wires. Slew is repaired with a margin in both modes: in func the scan enable is a constant,
-# which repair leaves alone, so its pins are only seen in shift.
+# RELEASED WIRES
+# Every net on a cell that is new, moved or resized, and every net whose pins changed, loses its wires before the
+# global router closes its window, since the router and repair read a routed net's wires as its route. Only those
+# nets are routed again.
+proc release_touched_nets {} {
+  global before pins_before block
+  set touched {}
+  dict for {name pins} [net_pins] {
+    if {![dict exists $pins_before $name] || [dict get $pins_before $name] ne $pins} {
+      set net [$block findNet $name]
+      if {![$net isSpecial] && [$net getSigType] ni {POWER GROUND}} {
+        dict set touched $name $net
+      }
+    }
+  }
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $before $name] && [dict get $before $name] eq [list {*}[$inst getLocation] [[$inst getMaster] getName]]} {
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && ![$net isSpecial] && [$net getSigType] ni {POWER GROUND}} {
+        dict set touched [$net getName] $net
+      }
+    }
+  }
+  dict for {name net} $touched {
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+  puts "nets released for routing: [dict size $touched]"
+}
+
+# REPAIR
+# The global router takes the routed nets as they are and routes again only those that the change touches. Inside
+# its window a net's global route is what repair reads, and a net edited earlier in the window had none that reached
+# its new pins (RSZ-0074 in repair_design), so electrical repair runs first, once, in shift, where nothing is held
+# constant. Margins: setup 5 ps and hold 10 ps, since hold inside a partition read a few ps worse in flat timing than
+# alone. Hold repair keeps the setup margin.
 set hold_margin 10
-repair_design -slew_margin 15 -cap_margin 10
-repair_timing -setup -hold -setup_margin 5 -hold_margin $hold_margin -verbose
+set_global_routing_layer_adjustment M2-$::env(TOP_LAYER) 0.25
+global_route -start_incremental -allow_congestion
 mode shift
 repair_design -slew_margin 15 -cap_margin 10
-repair_timing -hold -hold_margin $hold_margin -verbose
+repair_timing -hold -setup_margin 5 -hold_margin $hold_margin -verbose
 mode func
+repair_timing -setup -hold -setup_margin 5 -hold_margin $hold_margin -verbose
 
 # Repair leaves a register that an input port drives directly, so it gets a delay cell in front of its D pin.
 set index 0
@@ -100,23 +131,9 @@ foreach path [find_timing_paths -path_delay min -group_path_count 500 -slack_max
   incr index
 }
 puts "port hold cells: $index"
-
-# LEGALIZATION
-# Cells that the change did not touch are held in place, so that only new and resized cells move.
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {[dict exists $before $name] && [dict get $before $name] eq [list {*}[$inst getLocation] [[$inst getMaster] getName]] \
-    && [$inst getPlacementStatus] eq "PLACED"} {
-    $inst setPlacementStatus LOCKED
-  }
-}
-detailed_placement
-foreach inst [$block getInsts] {
-  if {[$inst getPlacementStatus] eq "LOCKED"} {
-    $inst setPlacementStatus PLACED
-  }
-}
-check_placement -verbose
+legalize_change
+release_touched_nets
+global_route -end_incremental -allow_congestion -congestion_report_file 6_4_eco_congestion.rpt
 global_connect
 
 set changed 0
@@ -128,43 +145,24 @@ foreach inst [$block getInsts] {
 }
 puts "cells new, moved or resized: $changed"
 
-# RE-ROUTE
-# Every net on a cell that is new, moved or resized, and every net whose pins changed, loses its wires, and only those
-# nets are routed again.
-set touched {}
-dict for {name pins} [net_pins] {
-  if {![dict exists $pins_before $name] || [dict get $pins_before $name] ne $pins} {
-    set net [$block findNet $name]
-    if {![$net isSpecial] && [$net getSigType] ni {POWER GROUND}} {
-      dict set touched $name $net
+# DETAILED ROUTE
+# The detailed router does not take a routed partition's wires as they stand: given the released nets alone it
+# crashed on the tile and reported a million violations on the selector (run 09). Every signal wire is therefore
+# taken up, and the router works from the global routes, which changed only for the released nets. A level that
+# repair left unchanged keeps its wires.
+if {$changed > 0} {
+  foreach net [$block getNets] {
+    if {![$net isSpecial] && [$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
     }
   }
+  detailed_route \
+    -output_drc 6_4_eco_drc.rpt \
+    -droute_end_iter 20 \
+    -verbose 1
 }
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {[dict exists $before $name] && [dict get $before $name] eq [list {*}[$inst getLocation] [[$inst getMaster] getName]]} {
-    continue
-  }
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net ne "NULL" && ![$net isSpecial] && [$net getSigType] ni {POWER GROUND}} {
-      dict set touched [$net getName] $net
-    }
-  }
-}
-dict for {name net} $touched {
-  if {[$net getWire] ne "NULL"} {
-    odb::dbWire_destroy [$net getWire]
-  }
-}
-puts "nets routed again: [dict size $touched]"
-global_route -end_incremental -allow_congestion -congestion_report_file 6_4_eco_congestion.rpt
-detailed_route \
-  -output_drc 6_4_eco_drc.rpt \
-  -droute_end_iter 20 \
-  -verbose 1
 set report [open 6_4_eco.drc w]
-puts $report "router_violations [detailed_route_num_drvs]"
+puts $report "router_violations [expr {$changed > 0 ? [detailed_route_num_drvs] : "unchanged"}]"
 close $report
 write_db $::env(OUTPUT)
 
