@@ -1,30 +1,30 @@
 name,figure,value
 knn_selector,bench_block_cycles,8192
-knn_selector,cell_area_um2,4973.65
+knn_selector,cell_area_um2,4958.41
 knn_selector,core_area_um2,11568.9
-knn_selector,die_area_um2,11844.7
+knn_selector,die_area_um2,11845.5
 knn_selector,excepted_endpoints,0
 knn_selector,exceptions,1
-knn_selector,hold_slack_ns,-0.001943
+knn_selector,hold_slack_ns,0.009506
 knn_selector,period_ns,0.938
-knn_selector,power_mw,65.8588
-knn_selector,setup_slack_ns,-0.031401
+knn_selector,power_mw,65.963
+knn_selector,setup_slack_ns,0.005259
 knn_selector,synth_cells,32139
 knn_selector,timed_endpoints,30289
-knn_selector,wire_length_um,244458
+knn_selector,wire_length_um,231070
 knn_tile,bench_block_cycles,8192
-knn_tile,cell_area_um2,2979.16
-knn_tile,core_area_um2,19242.9
-knn_tile,die_area_um2,19561.2
+knn_tile,cell_area_um2,3004.6
+knn_tile,core_area_um2,19232.4
+knn_tile,die_area_um2,19560.8
 knn_tile,excepted_endpoints,0
 knn_tile,exceptions,1
-knn_tile,hold_slack_ns,0.002273
+knn_tile,hold_slack_ns,0.008735
 knn_tile,period_ns,0.938
-knn_tile,power_mw,49.7774
-knn_tile,setup_slack_ns,-0.010127
-knn_tile,synth_cells,16330
+knn_tile,power_mw,49.7947
+knn_tile,setup_slack_ns,0.019072
+knn_tile,synth_cells,16333
 knn_tile,timed_endpoints,19315
-knn_tile,wire_length_um,206281
+knn_tile,wire_length_um,202793
 knn_top,bench_block_cycles,8192
 knn_top,cell_area_um2,2419.33
 knn_top,core_area_um2,120728
