@@ -173,6 +173,7 @@ clean:
 -include scripts/checks.mk
 -include scripts/reports.mk
 -include scripts/plan.mk
+-include scripts/handoff.mk
 
 # LANDING CHECKS
 .PHONY: ci

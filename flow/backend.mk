@@ -91,7 +91,8 @@ bump-sources: $(BUILD)/knn_top/4_pdn.odb
 
 # EVERY LEVEL
 # signoff rebuilds each level to GDS and runs the sign-off command on it, the partitions first. handoff adds the
-# project's own reports on the signed-off layout.
+# views for chip integration (build/handoff), the south-edge pin order and the project's own reports on the
+# signed-off layout.
 .PHONY: signoff handoff
 signoff: signoff-tile signoff-selector signoff-top
 	@for level in knn_tile knn_selector knn_top; do \
@@ -100,6 +101,6 @@ signoff: signoff-tile signoff-selector signoff-top
 	done
 
 handoff: signoff
-	@status=0; for target in clock-report flat-timing bus-plan plan-checks scan-sim; do \
+	@status=0; for target in handoff-views check-pin-order clock-report flat-timing bus-plan plan-checks scan-sim; do \
 		$(MAKE) --no-print-directory $$target || status=1; \
 	done; exit $$status
