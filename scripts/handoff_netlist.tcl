@@ -23,5 +23,6 @@ if {$used == 0} {
   error "$level has no fill, decap or tap cell"
 }
 
-write_verilog $out/$level.v -remove_cells $physical
-write_verilog $out/${level}_physical.v
+# Physical cells connect to nothing but the supplies, so the netlist that keeps them has supply ports too.
+write_verilog -remove_cells $physical $out/$level.v
+write_verilog -include_pwr_gnd $out/${level}_physical.v
