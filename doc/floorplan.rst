@@ -158,6 +158,31 @@ scan_east    east    2 um      0.24 um  ``scan_in[4:7]`` ``scan_out[4:7]`` ``sca
 
 .. pin order end
 
+A group's first pin is set on the first M5 track at or east of its anchor plus
+the offset, and each further pin one pitch east of the last. Buses run from
+bit 0 in the west. The pins are placed in the pin stage and never move after
+it, so the routed top has them where the placed top has them. On the placed
+top built by this flow (``make place-top``, flow of commit ``533e588``), the
+groups span the following positions, measured from the west die edge.
+
+===========  ====  =============  ============
+group        pins  first pin      last pin
+===========  ====  =============  ============
+scan_west    13    2.028 um       4.908 um
+ingress      259   151.212 um     213.132 um
+clock_reset  2     254.700 um     255.660 um
+egress       131   259.212 um     290.412 um
+scan_east    12    505.740 um     508.380 um
+===========  ====  =============  ============
+
+``make check-pin-order`` reads the routed top (``build/knn_top/6_final.odb``,
+or another database given as ``PIN_ORDER_DB``) and fails unless every signal
+pin is listed above, stands on the south edge and follows the listed order
+from west to east, and each group starts within one track of its offset at
+its own pitch. ``make check-pin-order-fails`` runs it on a copy of that
+database with ``out_valid`` and ``out_ready`` swapped, and passes only if the
+check fails.
+
 Power grid
 ----------
 

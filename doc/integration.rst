@@ -16,9 +16,7 @@ Placement
   grid under 16 um pads. The static-drop budget of the block is 3% per rail,
   shared as 2.25% at the top and 0.75% inside each partition.
 * The block contains hardened partitions whose GDS is merged into the top's GDS.
-  The hand-off views are the top GDS, its LEF abstract, Liberty at SS, TT and
-  FF, the netlist, SPEF and the SDC of both modes. No make target collects
-  them yet.
+  The views that integration receives are listed under Hand-off views.
 
 Clock and reset
 ---------------
@@ -65,3 +63,82 @@ Fabric stream
   every fourth, so the fabric sees ``in_ready`` low for that share of the time.
 * A CONFIG or LOAD that follows query blocks is held until their results have
   left. A host that wants loads to overlap queries must use a second engine.
+
+Hand-off views
+--------------
+
+``make handoff`` writes the views of ``knn_top``, ``knn_tile`` and
+``knn_selector`` into ``build/handoff/<level>/`` once every level is signed
+off, and then runs the pin order check and the project's reports.
+``make handoff-views`` writes the views alone from the routed levels in
+``build/``. With ``HANDOFF_SOURCE=<folder>`` it reads the routed levels of
+another build, which it never rebuilds, and still writes under ``build/``.
+
+=============  ==========================================  =====================================================
+view           file under ``build/handoff/<level>/``       written by
+=============  ==========================================  =====================================================
+GDS            ``<level>.gds``                             the stream stage (``make gds-<level>``), copied
+LEF abstract   ``<level>.lef``                             ``flow/abstract_final.tcl`` (partitions) or
+                                                           ``scripts/handoff_timing.tcl`` (top), SS session
+Liberty        ``<level>_slow.lib`` (SS),                  the same scripts, one session a corner
+               ``<level>_typical.lib`` (TT),
+               ``<level>_fast.lib`` (FF)
+SPEF           ``<level>_slow.spef``,                      the same sessions as the Liberty views
+               ``<level>_typical.spef``,
+               ``<level>_fast.spef``
+netlist        ``<level>.v``                               ``scripts/handoff_netlist.tcl``
+full netlist   ``<level>_physical.v``                      ``scripts/handoff_netlist.tcl``
+SDC            ``<level>_func.sdc``,                       ``scripts/handoff_sdc.tcl``, one session a mode
+               ``<level>_shift.sdc``
+=============  ==========================================  =====================================================
+
+The partitions' LEF, Liberty and SPEF are those of the routed abstract stage
+(``make abstract-final-tile``, ``make abstract-final-selector``), read from
+``build/<level>/final/``. Every other view is written from the routed database
+``build/<level>/6_final.odb``, and the GDS is ``build/<level>/6_final.gds``.
+
+* The top's GDS has the partitions' own GDS merged in. The SRAMs and register
+  files have no layout in the PDK and stay empty cells.
+* A timing view is written with the clock propagated through the built tree
+  and without the input driving cell, which would otherwise count into every
+  arc. The top's SDC sets the driving cell in every session, so the top's
+  script skips that command while it reads the SDC. Each corner is written
+  in a session of its own, because with several corners loaded the fast view
+  took the slow clock-to-output.
+* The PDK has one set of extraction rules, so the three SPEF files of a level
+  hold the same parasitics, named after the corner that they were written in.
+* ``<level>.v`` leaves out the fill, decap and tap cells (the masters of class
+  CORE SPACER and CORE WELLTAP) and is the netlist for timing and simulation.
+  ``<level>_physical.v`` keeps them and has the supply ports, because those
+  cells connect to nothing else. The top's netlists instantiate ``knn_tile``
+  and ``knn_selector`` as cells.
+* The SDC files hold the constraints of each mode as the tools read them on
+  the routed level with its SS parasitics, in ps and fF. The clock is
+  propagated, and every port delay refers to the clock pin of the register
+  whose arrival is nearest the mean (``-reference_pin``). The SDC of each
+  level is read with its own driving cell and load at the ports.
+
+Estimates
+~~~~~~~~~
+
+The PDK's SRAM and register-file views are typical only. The flow reads them at
+SS and FF as well, with twice the on-chip derate on their arcs. Every figure
+that rests on those views is therefore an estimate, at every corner:
+
+* in the tile's Liberty views, every arc that passes through an SRAM
+  (256x128, 256x64 or 256x32),
+* in the selector's, every arc that passes through a list register file
+  (64x64),
+* in the top's, every arc through the query bank (128x64) or through a
+  partition's view,
+* any setup or hold slack that integration computes from those arcs.
+
+Runs
+~~~~
+
+No routed level has been handed off yet. The scripts and make targets were
+run on the placed databases of the flow of commit ``533e588``, standing in for
+the routed ones, and wrote every partition view and the top's netlists. The
+top's timing views need extracted parasitics and fail on a placed top, as
+they must. On the routed tile of a later build, the top's timing script
+(one SS session, 21 s) and the SDC script ran clean.
