@@ -136,9 +136,15 @@ that rests on those views is therefore an estimate, at every corner:
 Runs
 ~~~~
 
-No routed level has been handed off yet. The scripts and make targets were
-run on the placed databases of the flow of commit ``533e588``, standing in for
-the routed ones, and wrote every partition view and the top's netlists. The
-top's timing views need extracted parasitics and fail on a placed top, as
-they must. On the routed tile of a later build, the top's timing script
-(one SS session, 21 s) and the SDC script ran clean.
+No routed level has been handed off yet. The targets have run on stand-ins
+built by the flow of commit ``533e588``:
+
+* the placed top (``make place-top``), for the netlists, the SDC and the pin
+  order check. Its timing views need extracted parasitics, so the script
+  stops on a placed top.
+* both partitions after detailed routing, before the ECO and fill stages, with
+  their routed abstracts written by ``flow/abstract_final.tcl`` into a scratch
+  build read through ``HANDOFF_SOURCE``. Every partition view but the GDS was
+  written, in about a minute for both. The timing script, run on the routed
+  tile in one SS session of 21 s, wrote the same Liberty view as the routed
+  abstract stage.
