@@ -145,6 +145,10 @@ built by the flow of commit ``533e588``:
 * both partitions after detailed routing, before the ECO and fill stages, with
   their routed abstracts written by ``flow/abstract_final.tcl`` into a scratch
   build read through ``HANDOFF_SOURCE``. Every partition view but the GDS was
-  written, in about a minute for both. The timing script, run on the routed
-  tile in one SS session of 21 s, wrote the same Liberty view as the routed
-  abstract stage.
+  written, in about a minute for both.
+* the same routed tile, for the top's timing script (one SS session of 21 s).
+  Its SS view differs from the routed abstract stage's in the clock-to-output
+  arcs alone, which are up to 15.3 ps shorter. The script reads the SDC after
+  extraction and the abstract stage before it, so each refers the port delays
+  to another register. Read in the abstract stage's order, the script wrote
+  the abstract stage's view exactly.
