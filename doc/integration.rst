@@ -136,19 +136,23 @@ that rests on those views is therefore an estimate, at every corner:
 Runs
 ~~~~
 
-No routed level has been handed off yet. The targets have run on stand-ins
-built by the flow of commit ``533e588``:
+The partitions' views were written by ``make handoff-views`` from a build in
+which both partitions had gone through the ECO, finish and stream stages
+(``HANDOFF_SOURCE`` set to that build), in 28 s for the tile and 51 s for the
+selector. The tile's netlists differ by 201,594 fill, decap and tap cells and
+the selector's by 133,293. The top of that build had not been routed yet, so
+its views have not been written. The pin order check passed on that top after
+global routing, and failed its bad case, as it must.
+
+Earlier, the targets ran on stand-ins built by the flow of commit
+``533e588``:
 
 * the placed top (``make place-top``), for the netlists, the SDC and the pin
   order check. Its timing views need extracted parasitics, so the script
   stops on a placed top.
-* both partitions after detailed routing, before the ECO and fill stages, with
-  their routed abstracts written by ``flow/abstract_final.tcl`` into a scratch
-  build read through ``HANDOFF_SOURCE``. Every partition view but the GDS was
-  written, in about a minute for both.
-* the same routed tile, for the top's timing script (one SS session of 21 s).
-  Its SS view differs from the routed abstract stage's in the clock-to-output
-  arcs alone, which are up to 15.3 ps shorter. The script reads the SDC after
-  extraction and the abstract stage before it, so each refers the port delays
-  to another register. Read in the abstract stage's order, the script wrote
-  the abstract stage's view exactly.
+* a tile after detailed routing, for the top's timing script (one SS session
+  of 21 s). Its SS view differs from the routed abstract stage's in the
+  clock-to-output arcs alone, which are up to 15.3 ps shorter. The script
+  reads the SDC after extraction and the abstract stage before it, so each
+  refers the port delays to another register. Read in the abstract stage's
+  order, the script wrote the abstract stage's view exactly.
