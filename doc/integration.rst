@@ -140,9 +140,11 @@ The partitions' views were written by ``make handoff-views`` from a build in
 which both partitions had gone through the ECO, finish and stream stages
 (``HANDOFF_SOURCE`` set to that build), in 28 s for the tile and 51 s for the
 selector. The tile's netlists differ by 201,594 fill, decap and tap cells and
-the selector's by 133,293. The top of that build had not been routed yet, so
-its views have not been written. The pin order check passed on that top after
-global routing, and failed its bad case, as it must.
+the selector's by 133,293. The top of the same build was read after detailed
+routing, before its ECO and fill stages, as a stand-in for its final
+database. Its LEF, Liberty, SPEF, netlists and SDC were written in 76 s, and
+the pin order check passed on it and failed its bad case, as it must. The
+top's GDS and its views from the final database have not been written yet.
 
 Earlier, the targets ran on stand-ins built by the flow of commit
 ``533e588``:
