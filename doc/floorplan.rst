@@ -161,9 +161,10 @@ scan_east    east    2 um      0.24 um  ``scan_in[4:7]`` ``scan_out[4:7]`` ``sca
 A group's first pin is set on the first M5 track at or east of its anchor plus
 the offset, and each further pin one pitch east of the last. Buses run from
 bit 0 in the west. The pins are placed in the pin stage and never move after
-it, so the routed top has them where the placed top has them. On the placed
-top built by this flow (``make place-top``, flow of commit ``533e588``), the
-groups span the following positions, measured from the west die edge.
+it, so the routed top has them where the placed top has them. The pin order
+check measured the following spans from the west die edge, alike on the placed
+top of the flow of commit ``533e588`` (``make place-top``) and on a routed top
+of a later build.
 
 ===========  ====  =============  ============
 group        pins  first pin      last pin

@@ -136,15 +136,14 @@ that rests on those views is therefore an estimate, at every corner:
 Runs
 ~~~~
 
-The partitions' views were written by ``make handoff-views`` from a build in
-which both partitions had gone through the ECO, finish and stream stages
-(``HANDOFF_SOURCE`` set to that build), in 28 s for the tile and 51 s for the
-selector. The tile's netlists differ by 201,594 fill, decap and tap cells and
-the selector's by 133,293. The top of the same build was read after detailed
-routing, before its ECO and fill stages, as a stand-in for its final
-database. Its LEF, Liberty, SPEF, netlists and SDC were written in 76 s, and
-the pin order check passed on it and failed its bad case, as it must. The
-top's GDS and its views from the final database have not been written yet.
+The views of every level were written by ``make handoff-views`` with
+``HANDOFF_SOURCE`` set to a build in which the partitions and the top had gone
+through the ECO, finish and stream stages, in 3.5 minutes with four threads.
+That build had not been signed off, so ``make handoff`` itself has not run.
+The netlists of the tile differ by 201,594 fill, decap and tap cells, those of
+the selector by 133,293 and those of the top by 733,779. ``make
+check-pin-order`` passed on that build's top and ``make
+check-pin-order-fails`` failed its bad copy, as it must.
 
 Earlier, the targets ran on stand-ins built by the flow of commit
 ``533e588``:

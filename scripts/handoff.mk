@@ -76,7 +76,7 @@ HANDOFF_FILES = $(1).gds $(1).lef $(1).v $(1)_physical.v $(foreach view,slow typ
 handoff-views: $(foreach level,$(HANDOFF_LEVELS),$(HANDOFF_DIR)/$(level)/$(level).gds \
 		$(foreach step,abstract netlist sdc,$(HANDOFF_WORK)/$(level)/$(step).done))
 	@status=0; for level in $(HANDOFF_LEVELS); do \
-		for file in $(call HANDOFF_FILES,$$level); do \
+		for file in $(call HANDOFF_FILES,$${level}); do \
 			if [ -s $(HANDOFF_DIR)/$$level/$$file ]; then ls -l $(HANDOFF_DIR)/$$level/$$file; \
 			else echo "missing: $(HANDOFF_DIR)/$$level/$$file"; status=1; fi; \
 		done; \
