@@ -22,6 +22,8 @@ add_pdn_stripe -grid top -layer M7 -width 0.544 -spacing 0.256 -pitch 9.97 -offs
 # M8 and M9 straps are at the layers' maximum width of 2 um. M8 has one of each rail every 10 um. M9 runs in pairs
 # every 12.5 um, VSS 3 um west of VDD, so that every fourth strap of a rail lies under a bump column (VDD at
 # x = 7.94 um, VSS at x = 30.54 um, then every 50 um), 0.3 um off its centre line.
+add_pdn_stripe -grid top -layer M8 -nets VDD -width 2.0 -pitch 10.0 -offset 5.0
+add_pdn_stripe -grid top -layer M8 -nets VSS -width 2.0 -pitch 10.0 -offset 10.0
 add_pdn_stripe -grid top -layer M9 -width 2.0 -spacing 1.0 -pitch 12.5 -offset 4.7
 
 add_pdn_connect -grid top -layers {M1 M2}
