@@ -160,17 +160,114 @@ scan_east    east    2 um      0.24 um  ``scan_in[4:7]`` ``scan_out[4:7]`` ``sca
 Power grid
 ----------
 
-The partitions use M1 and M2 rails along the rows, M5 straps (0.12 um, 5.4 um
-pitch) and M6 straps (0.288 um, 5.4 um pitch). The M5 straps run on over every
-SRAM and drop onto its M4 supply bars. The M6 straps are the partitions' supply
-pins.
+The drop limits are the specification's 3% split between the levels: 0.75%
+(5.25 mV at 0.7 V) inside each partition and 2.25% (15.75 mV) at the top. The
+analysis feeds a partition over all its M6 pins and the top at the bump
+points, and it uses the kit's sheet resistances (M1 1.27, M2 0.83, M4 0.49,
+M5 0.46, M6 0.38, M7 to M9 0.40 ohm/sq) and cut resistances (V1 to V3
+17.2, V4 and V5 11.8, V6 and V7 8.2, V8 6.3 ohm per cut).
 
-The top has the same grid in the strip and the channels, M7 straps (0.544 um,
-10.8 um pitch) that drop onto the partitions' M6, and M8 and M9 straps (1.6 um,
-25 um pitch, so each rail repeats every 50 um) that carry the supply from the
-bumps. Vias from M6 to M7 use a cut pitch of 0.078 um and those from M8 to M9
-one of 0.114 um, because the tool's default via arrays break the spacing rules
-there.
+=====  ============================  ============  ===========  ================
+level  layer                         width (um)    pitch (um)   share of layer
+=====  ============================  ============  ===========  ================
+all    M1, M2 rails                  0.018         0.54         cell rails
+all    M5 straps                     0.12          2.7          8.9%
+sel.   M5 over the register files    0.12          1.08         22% over them
+all    M6 straps (partition pins)    0.288         5.4          10.7%
+top    M7 straps                     0.544         9.97         10.9%
+top    M8 straps                     2.0           10           40%
+top    M9 straps (bump layer)        2.0           12.5         32%
+=====  ============================  ============  ===========  ================
+
+Widths and pitches are per rail, and the share counts both rails. Signals
+route up to M6 in the partitions and up to M7 at the top, so only M5 to M7
+cost routing, and M8 and M9 carry no signals. Every strap crossing of M2 and
+M5 has a stacked via (3, 2 and 2 cuts on V2 to V4) in each rail. M6 to M7
+uses arrays at a cut pitch of 0.078 um and M8 to M9 at 0.114 um, because the
+tool's default arrays break the via spacing rules there.
+
+Partition grid
+~~~~~~~~~~~~~~
+
+We traced the drop by setting one layer's resistance to nearly zero at a time.
+In the tile the rails held 4.5 of 5.5 mV (placed tile). A rail is fed from
+both sides by the M5 straps, so its drop is j r L^2 / 8, with j the current
+per um of rail, r = 28 ohm/um for M1 and M2 in parallel, and L the strap
+pitch. The array's flop rows draw about 63 uA per um of rail, which gives
+6.4 mV at L = 5.4 um and 1.6 mV at 2.7 um, so M5 runs at 2.7 um. The M5
+offset puts a pair just inside the row ends beside both register-file columns
+of the selector, where a rail would otherwise end up to 2.6 um past its last
+strap.
+
+In the selector the drop was at the register files themselves. Each one draws
+6.9 mW on the workload, 9.8 mA per rail, over 18 M4 bars. With M5 at 5.4 um
+only one strap of each rail crossed a west-column register file, so all its
+current went through 18 two-cut V4 arrays and one 0.12 um strap. The trace put
+4.2 mV in that M5 strap, 3.7 mV in V4, 3.1 mV in the bars and 1.5 mV in V5
+(11.0 mV in all). The register files now get their own M5 straps at 1.08 um,
+seven or eight a rail across each, joined to the bars below and to the M6
+straps above. That gives each register file about 130 V4 arrays a rail and divides
+the strap current by seven, so these terms fall to about 1 mV together.
+
+Top grid
+~~~~~~~~
+
+The top draws about 400 mA a rail. VDD has 55 bumps and VSS 40, so a bump
+carries 7 mA (VDD) or 10 mA (VSS) on average, and about 20 mA over the
+selector, which draws 8 uA/um2 against 3.3 on average. The M8 and M9 straps
+act as a sheet of R = 0.40 p / w ohm/sq in their own direction. From a bump
+(feed points over 16 um, radius about 4 um) to the edge of its 50 um cell
+(equivalent radius 28 um) the drop is I R / (2 pi) (ln(28 / 4) - 0.5), or
+0.23 I R. At 1.6 um straps every 25 um, R = 6.3 ohm/sq, which gives 29 mV for
+20 mA, close to the 27 and 31 mV that run 07 found at the selector. At 2.0 um,
+the layers' maximum, every 10 um on M8 and every 12.5 um on M9, R is 2.0 and
+2.5 ohm/sq, 2.2 as a mean, which gives 10 mV.
+
+M7 carries the current between M8 straps down to the partitions' M6 pins. A
+segment of one rail between two M8 straps feeds 10 um x 10 um of the selector,
+0.8 mA, and drops 0.8 mA x 0.74 ohm/um x 10 um / 8 = 0.7 mV, against 5 mV
+with M8 every 25 um. So M7 keeps its width and pitch. Its arrays to M6 (28
+cuts, 0.29 ohm) and M8 drop under 0.2 mV.
+
+The analysis feeds each partition's current into the midpoint of each of its
+M6 pins. Along a 0.288 um pin that is 1.3 ohm/um, so a pin midpoint 3.8 um
+from the nearest M7 strap dropped 11 mV at the selector. The partitions'
+centre lines are 109.54 and 89.85 um apart, 11 and 9 times 9.97 um, so M7 runs
+at that pitch with an offset that puts a pair within 0.2 um of every centre
+line.
+
+The bumps are fixed by the package at a 50 um grid for each rail (VDD from
+x = 7.94, y = 25 um, VSS from x = 30.54, y = 50 um). The M9 pairs (VSS 3 um
+west of VDD, every 12.5 um) put a strap of the right rail under every bump
+column, 0.3 um off its centre line, and ``scripts/bump_sources.py`` stops if a
+bump has no strap of its rail under it.
+
+Measured drop
+~~~~~~~~~~~~~
+
+The partitions were measured on their routed databases of run 09 with the
+sign-off command's IR check (before), and after the new grid was built on the
+same database, with the same instance power and the same solver settings
+(``analyze_power_grid``, which gave the sign-off figure exactly on the old
+grid). The top was measured the same way on a placed top with a one-pass
+detailed route, since no routed top existed with the new partitions. Its own
+cells there draw about 55 mW against 18 mW routed in run 07, so the figures of
+its strip are high, and only the partition nodes compare with run 07.
+
+==========================  ================  ================
+node, rail                  old grid (mV)     new grid (mV)
+==========================  ================  ================
+tile, VDD / VSS             4.61 / 4.34       2.62 / 2.23
+selector, VDD / VSS         11.04 / 11.00     3.04 / 3.29
+top, partition nodes, VDD   27.2              7.3
+top, partition nodes, VSS   32.0              12.9
+top, strip cells, VDD       69.8              39.1
+top, strip cells, VSS       94.7              45.8
+==========================  ================  ================
+
+The partitions now hold 0.43% and 0.47% against 0.75%. At the top the
+partition nodes hold 1.8% against 2.25%. The strip's own cells remain over the
+limit on this database, and must be judged on a routed top.
 
 Routing layers
 --------------
