@@ -110,7 +110,11 @@ set hold_margin 10
 set_global_routing_layer_adjustment M2-$::env(TOP_LAYER) 0.25
 global_route -start_incremental -allow_congestion
 mode shift
+# The delay cells are barred from electrical repair, which took an HB1 as a repeater on the top's broadcast (615 ps of
+# slew at SS, run 09); hold repair gets them back.
+set_dont_use {HB1xp67_ASAP7_75t_* HB2xp67_ASAP7_75t_* HB3xp67_ASAP7_75t_* HB4xp67_ASAP7_75t_*}
 repair_design -slew_margin 15 -cap_margin 10
+unset_dont_use {HB1xp67_ASAP7_75t_* HB2xp67_ASAP7_75t_* HB3xp67_ASAP7_75t_* HB4xp67_ASAP7_75t_*}
 repair_timing -hold -setup_margin 5 -hold_margin $hold_margin -verbose
 mode func
 repair_timing -setup -hold -setup_margin 5 -hold_margin $hold_margin -verbose
