@@ -85,7 +85,8 @@ signoff-top: $(BUILD)/signoff/knn_top/report.json
 eco-top: $(BUILD)/knn_top/6_4_eco.odb
 
 # BUMPS
-# The feed points of the top's IR analysis follow its M9 straps, and are written into its sign-off configuration.
+# The bumps stand on the package's fixed grid. Their feed points are written into the top's sign-off configuration, and
+# the script fails unless a strap of the right rail lies under every bump.
 bump-sources: $(BUILD)/knn_top/4_pdn.odb
 	openroad -no_init -exit -python scripts/bump_sources.py $< signoff/knn_top.toml
 

@@ -160,8 +160,19 @@ hold is unrepaired. Area is the standard-cell area of the level, macros aside.
      - 0 (tile, router)
      - 
 
+   * - 09
+     - tile, selector, top
+     - ``7d0b144`` to ``e60f2f8`` (see record)
+     - GDS and sign-off at every level; tile SIGNOFF PASS
+     - +19.1 (tile); +5.3 (selector); +20.2 (top, ECO)
+     - 0; 0; 0
+     - +8.7; +9.5; +8.8 (FF)
+     - 0; 0; 0
+     - 0; DRC clean at every level
+     - 3,005; 4,958; see record
+
 Records: ``01_columns.rst``, ``02_selector_fanout.rst``, ``03_placement.rst``,
 ``04_partition_back_end.rst``, ``05_selector_on_track.rst``,
-``06_first_full_pass.rst``, ``07_top_routed.rst``, ``08_partial_rebuild.rst``. The sign-off command's main
+``06_first_full_pass.rst``, ``07_top_routed.rst``, ``08_partial_rebuild.rst``, ``09_budgets_and_eco.rst``. The sign-off command's main
 figures of each level are kept in ``signoff.csv``, which ``signoff run
 --record`` writes.

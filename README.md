@@ -11,23 +11,20 @@ as a top, `knn_top`, with two kinds of hardened partition: four distance tiles
 ![Tile after routing](runs/knn_tile_final.png)
 ![Selector after routing](runs/knn_selector_final.png)
 
-**Status: not signed off.** Every level is routed, streamed to GDS and judged
-by a full sign-off run: the partitions in run 06, the top in run 07. All three
-end SIGNOFF OPEN, with DRC, LVS, equivalence, bench, coverage and mutants
-passing at every level and every miss listed in `signoff/pending`: setup and
-hold by a few ps at the top and by up to 31 ps in the selector, clock and data
-slew, gate-level simulation, IR drop at the selector and the top, the tile's
-five router markers, and the top's copy of the partitions' LEF. The
-gate-level misses are mended in the RTL since (see below), and that check now
-passes on the same netlists. No level has
-yet had repair on extracted parasitics. Flat timing across the levels misses
-by 14.8 ps at SS and FF.
+**Status: not signed off.** Run 09 rebuilt every level from the frozen RTL
+with derived port budgets and the ECO stage in the chain
+(`runs/09_budgets_and_eco.rst`). The tile is signed off (SIGNOFF PASS). The
+selector passes every check but static IR drop (1.58% against 0.75%). The top
+passes setup, hold, clock and data slew, DRC, LVS and the partitions' views,
+and misses IR drop (3.85% VDD, 4.49% VSS against 2.25%) and one M4 corner
+spacing marker left by its ECO route. Flat timing across the levels holds in
+both modes at SS and FF. Every miss is a row of `signoff/pending`.
 
-Since run 07 the flow has changed: the tile's SRAMs stand apart, slow clock
-nets are split after the tree is built, and the ECO stage is rewritten. Run 08,
-a rebuild of the partitions with these changes, was cut off before sign-off
-(`runs/08_partial_rebuild.rst`); the figures below are still those of runs 06
-and 07.
+The power grids were derived again from the current per bump and the strap
+and via resistances (`doc/floorplan.rst`, section Power grid) after run 09
+was built, so the grid scripts of this commit are not those of run 09's
+layouts. Run 10 routed and signed off the partitions with the new grid
+(`runs/10_power_grid.rst`); the top has not yet been rebuilt on it.
 
 ## RTL freeze
 
@@ -45,12 +42,11 @@ and 07 predate this RTL and every level is rebuilt in the next pass.
 
 ## Targets and results
 
-Figures from the runs named; records are in `runs/`. Run 06 is the first full
-pass: RTL of commit `2652486`, partitions built by the flow of commit
-`62539f2` and their sign-off runs reading the configuration and open items of
-commit `b850257`. Run 07 took the top from its floorplan to GDS with the flow
-of commit `1db8992` on run 06's partitions, and its sign-off run read the
-configuration and open items of the commit that carries its record.
+Figures from the runs named; records are in `runs/`. Run 09 rebuilt every
+level from the RTL of commit `2652486` (with the simulation-only assertion
+guard below) with the flow of commits `7d0b144` to `e60f2f8`, as its record
+says, and its sign-off runs read the configuration and open items of the
+commit that carries this README.
 
 | target | limit | measured | run |
 |---|---|---|---|
@@ -59,24 +55,24 @@ configuration and open items of the commit that carries its record.
 | row fetch, request to data at the selector | at most 8 cycles | 6, 4, 4, 6 (tiles 0 to 3) | `make latency`, commit `2652486` |
 | accept-or-drop compare | one cycle | 1 | `make latency`, commit `2652486` |
 | logic cells after synthesis | about 19,000 / 21,000 / 12,000 | tile 15,632, selector 29,608, top 12,260 | run 06 |
-| utilization at the floorplan | 54% tile, 52% selector | 54.0%, 52.0% | run 06, `make check-utilization` |
+| die area | at most 19,575 / 11,855 / 121,600 um2 | 19,561 / 11,845 / 121,535 um2 | run 09 sign-off runs |
+| utilization at the floorplan | 54% tile, 52% selector | 54.0%, 52.0% | run 09, `2_floorplan.area` |
 | SLVT share | at most 35% of cells | tile 0.6%, selector 0.8%, top 0.7% (routed) | runs 06 and 07, `make check-vt-final` |
 | RTL coverage by the bench | 90% of lines and branches | 100% of lines and branches (tile); selector 100% and 99.2%; top bench 99.75% and 99.39% | run 06 sign-off runs |
-| mutants caught | the sign-off bars | check passes at every level; 3 survivors at the top, listed in `doc/verification.rst` | run 06 sign-off runs |
+| mutants caught | the sign-off bars | check passes at every level; 1 survivor at the top, proved harmless in `doc/verification.rst` | run 09 sign-off runs |
 | scan shift, every chain | pattern out after the chain length | all 12 chains of the three placed levels pass (lengths in `doc/integration.rst`) | `make scan-sim` |
 | control outputs after reset, four-state | none unknown | 33 signals known | `make reset-x`, commit `2652486` |
-| setup at SS, extracted, mode func | no negative slack | tile -10.1 ps (1 endpoint), selector -31.4 ps (50), top -2.1 ps (1) | sign-off runs 06 and 07 |
-| hold at FF, extracted | no negative slack | tile +2.3 ps, selector -1.9 ps (1 endpoint), top -6.7 ps (func, 5) and -10.6 ps (shift, 29) | sign-off runs 06 and 07 |
-| clock-pin slew at TT | at most 60 ps | tile 166.1 ps (3 pins), selector 70.2 ps (15 pins), top 93.4 ps (19 pins) | sign-off runs 06 and 07 |
-| static IR drop | 2.25% top, 0.75% per partition | tile 0.73%, selector 1.58%, top 3.86% (VDD) and 4.49% (VSS) | sign-off runs 06 and 07 |
-| router violations | none | tile 5 (M4 spacing at SRAM pin 0), selector 0, top 0 | sign-off runs 06 and 07 |
-| DRC and LVS | clean (ASAP7: no class beyond a stock block's) | both pass at every level | sign-off runs 06 and 07 |
-| flat timing across the levels, both modes | no negative slack | func: -14.8 ps setup at SS, -6.7 ps hold at FF; shift: -14.8 ps hold at FF | run 07, `make flat-timing` |
+| setup at SS, extracted, mode func | no negative slack | tile +19.1 ps, selector +5.3 ps, top +19.9 ps | run 09 sign-off runs |
+| hold at FF, extracted | no negative slack | tile +8.7 ps, selector +9.5 ps, top +8.8 ps | run 09 sign-off runs |
+| clock-pin slew at TT | at most 60 ps | passes at every level | run 09 sign-off runs |
+| data slew and capacitance | Liberty's and the SDC's limits | passes at every level | run 09 sign-off runs |
+| static IR drop | 2.25% top, 0.75% per partition | tile 0.65%, selector 1.58%, top 3.85% (VDD) and 4.49% (VSS); with the new grid tile 0.37% (run 10) | run 09 sign-off runs |
+| router violations | none | tile 0, selector 0, top 1 (M4 corner spacing) | run 09 sign-off runs |
+| DRC and LVS | clean (ASAP7: no class beyond a stock block's) | both pass at every level | run 09 sign-off runs |
+| flat timing across the levels, both modes | no negative slack | func: +7.5 ps setup at SS, +8.8 ps hold at FF; shift: +8.8 ps hold at FF | run 09, `make flat-timing` |
 | bus plan of the routed top | latencies as specified | 20 buses traced; broadcast 4 at every tile, fetch 6, 4, 4, 6 | run 07, `make bus-plan` |
-| clock arrival, partition registers against the top's, SS | no limit of its own; measured for the port budgets | partitions 444.8 to 458.9 ps, top mean 446.6 ps; top registers facing tile 0 36.1 ps late | run 07, `make clock-report` |
-| sign-off verdict | SIGNOFF PASS | tile OPEN, selector OPEN, top OPEN | runs 06 and 07 |
-
-Every miss is a row of `signoff/pending` with its figure and cause.
+| clock arrival at port registers | within the 10 ps that the port budgets allow | tile -13.6 to +27.5 ps at FF; top registers facing tile 0 43.0 ps late at SS | run 09, `make clock-report` |
+| sign-off verdict | SIGNOFF PASS | tile PASS, selector OPEN (IR), top OPEN (IR, one routing marker) | run 09 |
 
 ## Building and testing
 
@@ -98,23 +94,35 @@ Other targets:
   inputs changes. The top's placement reads the partitions' placed views and
   its back end their routed views, which `make abstract-final-tile
   abstract-final-selector` writes one corner a session.
+* The back end of each level runs clock tree, global route, detailed route,
+  ECO, finish and GDS. The ECO stage repairs the routed level on its
+  extracted parasitics at SS and FF, in both modes, with incremental global
+  routing of the nets it touched; the detailed router then routes the whole
+  level again from those global routes, because given only the touched nets
+  it crashed on the tile and failed on the selector (run 09). A level that
+  repair leaves unchanged keeps its wires.
 * `make signoff` rebuilds every level to GDS and runs the sign-off command on
-  each, the partitions first. `make handoff` adds the project's own reports on
-  the result: clock arrival and skew at the port registers of every level
+  each, the partitions first. `make handoff` adds the views for chip
+  integration under `build/handoff/` (`make handoff-views`: GDS, LEF,
+  Liberty and SPEF per corner, netlists with and without physical cells,
+  SDC per mode, listed in `doc/integration.rst`), the south-edge pin order of
+  the routed top (`make check-pin-order`), and the project's own reports:
+  clock arrival and skew at the port registers of every level
   (`make clock-report`), flat timing across the hierarchy in both modes at SS
   and FF (`make flat-timing`), the bus plan traced from the routed top
   (`make bus-plan`), utilization and SLVT share (`make plan-checks`) and the
-  scan shift (`make scan-sim`).
-* `make eco-tile` and `make eco-selector` run the ECO stage on a routed
-  partition. It is not in the chain: its detailed route crashed in run 06.
-  It has since been rewritten to route the whole level again from fresh
-  global routes, and has not been run in that form.
-* `make bump-sources` writes the IR analysis' feed points, which follow the
-  top's M9 straps, into `signoff/knn_top.toml`.
+  scan shift (`make scan-sim`). `HANDOFF_SOURCE` points the views at another
+  build folder without rebuilding it.
+* `make latency-netlist` runs the latency bench on the routed netlists of
+  every level and requires the RTL's figures.
+* `make bump-sources` writes the IR analysis' feed points into
+  `signoff/knn_top.toml`. The bumps are fixed on the package's 50 um grid,
+  and the script fails unless a strap of the right rail lies under each one.
 * `make stage-checks-fails`, `check-floorplan-fails`, `scan-sim-fails`,
   `reset-x-fails`, `util-fails`, `check-vt-fails`, `bus-plan-fails`,
-  `clock-report-fails` and `flat-timing-fails` show that each of the
-  project's own checks fails on a broken input.
+  `clock-report-fails`, `flat-timing-fails`, `check-pin-order-fails`,
+  `latency-netlist-fails`, `internal-checks-fails` and `scan-en-fails` show
+  that each of the project's own checks fails on a broken input.
 
 `build/` may be a link to a cache folder. Nothing under it is committed.
 
