@@ -1,16 +1,15 @@
 #!/usr/bin/env python3
 import argparse
 import re
-import subprocess
 import sys
 from pathlib import Path
 
-LIB_CORNER = "tt"
-LIB_GROUPS = ["AO", "INVBUF", "OA", "SIMPLE", "SEQ"]
+sys.path.insert(0, str(Path(__file__).resolve().parent.parent / "scripts"))
+from scan_sim import TOKEN, cell_models, run  # noqa: E402
+
 LEVELS = ["knn_top", "knn_tile", "knn_selector"]
 TILES = 4
 
-TOKEN = re.compile(r"\\\S+|[A-Za-z_][A-Za-z0-9_$]*(?:\[\d+\])?|\d+'[bBhHdD][0-9a-fA-FxzXZ_]+|\d+|[(){},;.=:\[\]]")
 FLOP = re.compile(r"^(DFF|SDF|ASYNC_DFF)")
 LATCH = re.compile(r"^(DHL|DLL|ICG)")
 CONSTANT = re.compile(r"^\d+'[bB]")
@@ -255,11 +254,6 @@ def find_probes(netlists, outputs):
 
 
 # TOOLS
-def run(command, log):
-    with open(log, "w") as handle:
-        return subprocess.run(command, stdout=handle, stderr=subprocess.STDOUT).returncode
-
-
 def write_netlist(level, database, netlist, out_dir, threads):
     script = out_dir / f"write_{level}.tcl"
     script.write_text(
@@ -276,20 +270,6 @@ def write_netlist(level, database, netlist, out_dir, threads):
     if run(["openroad", "-no_init", "-exit", "-threads", str(threads), str(script)],
            out_dir / f"write_{level}.log") != 0 or not netlist.exists():
         sys.exit(f"{level}: cannot write the netlist from {database}, see {out_dir / f'write_{level}.log'}")
-
-
-def cell_models(out_dir, masters):
-    models = out_dir / "cells.v"
-    variants = sorted({m.rsplit("_", 1)[1] for m in masters if "_ASAP7_75t_" in m})
-    libs = [Path("build/lib") / f"{LIB_CORNER}_{group}_{vt}.lib" for group in LIB_GROUPS for vt in variants]
-    missing = [str(lib) for lib in libs if not lib.exists()]
-    if missing:
-        sys.exit(f"missing Liberty: {' '.join(missing)} (make libs)")
-    # Cells without a function, the clock gates among them, are left to the project's own models.
-    commands = "; ".join(f"read_liberty -ignore_miss_func {lib}" for lib in libs)
-    if run(["yosys", "-q", "-p", f"{commands}; write_verilog -noattr {models}"], out_dir / "cells.log") != 0:
-        sys.exit("yosys could not read the cell Liberty")
-    return models
 
 
 # COMPARISON
