@@ -171,8 +171,19 @@ hold is unrepaired. Area is the standard-cell area of the level, macros aside.
      - 0; DRC clean at every level
      - 3,005; 4,958; see record
 
+   * - 10
+     - tile, selector
+     - ``16a209d``
+     - GDS and sign-off, derived power grid; tile SIGNOFF PASS
+     - +21.1 (tile); +18.7 (selector)
+     - 0; 0
+     - +8.0; -2.4 (FF)
+     - 0; 0
+     - 0; DRC clean
+     - 3,005; 4,957
+
 Records: ``01_columns.rst``, ``02_selector_fanout.rst``, ``03_placement.rst``,
 ``04_partition_back_end.rst``, ``05_selector_on_track.rst``,
-``06_first_full_pass.rst``, ``07_top_routed.rst``, ``08_partial_rebuild.rst``, ``09_budgets_and_eco.rst``. The sign-off command's main
+``06_first_full_pass.rst``, ``07_top_routed.rst``, ``08_partial_rebuild.rst``, ``09_budgets_and_eco.rst``, ``10_power_grid.rst``. The sign-off command's main
 figures of each level are kept in ``signoff.csv``, which ``signoff run
 --record`` writes.

@@ -24,7 +24,9 @@ The power grids were derived again from the current per bump and the strap
 and via resistances (`doc/floorplan.rst`, section Power grid) after run 09
 was built, so the grid scripts of this commit are not those of run 09's
 layouts. Run 10 routed and signed off the partitions with the new grid
-(`runs/10_power_grid.rst`); the top has not yet been rebuilt on it.
+(`runs/10_power_grid.rst`). The tile passes again, and the selector's IR drop
+falls to 0.43% and 0.47%, but one of its hold endpoints misses by 2.4 ps after
+the ECO stage's re-route. The top has not yet been rebuilt on the new grid.
 
 ## RTL freeze
 
@@ -37,8 +39,8 @@ Since the freeze, the commit after run 07's record holds the RTL's assertions
 off until a module's reset has been asserted on five edges in a row, in
 simulation only, because the sign-off command's gate-level runs stopped at
 cycle 0 at every level. Synthesis no longer sees three empty `always` blocks,
-which changes the tile's netlist by three buffers, so the layouts of runs 06
-and 07 predate this RTL and every level is rebuilt in the next pass.
+which changes the tile's netlist by three buffers. Runs 09 and 10 are built
+from this RTL.
 
 ## Targets and results
 
@@ -66,13 +68,13 @@ commit that carries this README.
 | hold at FF, extracted | no negative slack | tile +8.7 ps, selector +9.5 ps, top +8.8 ps | run 09 sign-off runs |
 | clock-pin slew at TT | at most 60 ps | passes at every level | run 09 sign-off runs |
 | data slew and capacitance | Liberty's and the SDC's limits | passes at every level | run 09 sign-off runs |
-| static IR drop | 2.25% top, 0.75% per partition | tile 0.65%, selector 1.58%, top 3.85% (VDD) and 4.49% (VSS); with the new grid tile 0.37% (run 10) | run 09 sign-off runs |
+| static IR drop | 2.25% top, 0.75% per partition | tile 0.65%, selector 1.58%, top 3.85% (VDD) and 4.49% (VSS); with the new grid tile 0.37%, selector 0.43% (VDD) and 0.47% (VSS) (run 10) | run 09 sign-off runs |
 | router violations | none | tile 0, selector 0, top 1 (M4 corner spacing) | run 09 sign-off runs |
 | DRC and LVS | clean (ASAP7: no class beyond a stock block's) | both pass at every level | run 09 sign-off runs |
 | flat timing across the levels, both modes | no negative slack | func: +7.5 ps setup at SS, +8.8 ps hold at FF; shift: +8.8 ps hold at FF | run 09, `make flat-timing` |
 | bus plan of the routed top | latencies as specified | 20 buses traced; broadcast 4 at every tile, fetch 6, 4, 4, 6 | run 09, `scripts/bus_plan.py` on the routed top |
 | clock arrival at port registers | within the 10 ps that the port budgets allow | tile -13.6 to +27.5 ps at FF; top registers facing tile 0 43.0 ps late at SS | run 09, `make clock-report` |
-| sign-off verdict | SIGNOFF PASS | tile PASS, selector OPEN (IR), top OPEN (IR, one routing marker) | run 09 |
+| sign-off verdict | SIGNOFF PASS | tile PASS, selector OPEN (IR), top OPEN (IR, one routing marker) in run 09; tile PASS, selector FAIL (one hold endpoint, -2.4 ps) in run 10 | runs 09 and 10 |
 
 ## Building and testing
 
