@@ -169,5 +169,9 @@ tile's port registers from 13.6 ps before to 27.5 ps after their mean at FF,
 which is more than the 10 ps the port budgets allow a launching register.
 Flat timing holds regardless, but that allowance is not yet held by the tree.
 
-Not run in this record: ``make bus-plan``, ``make scan-sim`` on the routed
-levels and ``make latency-netlist``.
+``scripts/bus_plan.py`` on the routed top (run by hand, since ``make
+bus-plan`` would first rebuild the levels under the later grid scripts): 20
+buses, broadcast 4 cycles at every tile, fetch 6, 4, 4 and 6, ``BUS PLAN
+PASS``. ``make latency-netlist`` on the routed netlists of all three levels:
+``LATENCY NETLIST PASS``, the same broadcast and fetch figures as the RTL.
+Not run: the scan shift on the routed levels.

@@ -56,6 +56,7 @@ commit that carries this README.
 | query broadcast, bank read to first array row | equal, at most 6 cycles | 4, 4, 4, 4 | `make latency`, commit `2652486` |
 | row fetch, request to data at the selector | at most 8 cycles | 6, 4, 4, 6 (tiles 0 to 3) | `make latency`, commit `2652486` |
 | accept-or-drop compare | one cycle | 1 | `make latency`, commit `2652486` |
+| latencies on the routed netlists | equal to the RTL's | broadcast 4, 4, 4, 4 and fetch 6, 4, 4, 6, equal | run 09, `make latency-netlist` |
 | logic cells after synthesis | about 19,000 / 21,000 / 12,000 | tile 15,632, selector 29,608, top 12,260 | run 06 |
 | die area | at most 19,575 / 11,855 / 121,600 um2 | 19,561 / 11,845 / 121,535 um2 | run 09 sign-off runs |
 | utilization at the floorplan | 54% tile, 52% selector | 54.0%, 52.0% | run 09, `2_floorplan.area` |
