@@ -292,7 +292,9 @@ top, strip cells, VDD       69.8              39.1
 top, strip cells, VSS       94.7              45.8
 ==========================  ================  ================
 
-The partitions now hold 0.43% and 0.47% against 0.75%. At the top the
+The partitions now hold 0.43% and 0.47% against 0.75%. Run 10 then routed
+both partitions on the new grid, and the sign-off command read 0.37% and
+0.32% for the tile and 0.43% and 0.47% for the selector. At the top the
 partition nodes hold 1.8% against 2.25%. The strip's own cells remain over the
 limit on this database, and must be judged on a routed top.
 
