@@ -89,7 +89,7 @@ check-pin-order: $(PIN_ORDER_DB)
 # The bad top has out_valid and out_ready swapped, so the check must fail on it.
 check-pin-order-fails: $(PIN_ORDER_DB)
 	@mkdir -p $(BUILD)/tests
-	openroad -no_init -exit -python scripts/swap_pins.py $(PIN_ORDER_DB) $(BUILD)/tests/bad_pin_order.odb \
+	openroad -no_init -exit -python tests/cases/swap_pins.py $(PIN_ORDER_DB) $(BUILD)/tests/bad_pin_order.odb \
 		out_valid out_ready
 	@if openroad -no_init -exit -python scripts/check_pin_order.py $(BUILD)/tests/bad_pin_order.odb \
 		flow/knn_top/pin_order.txt > $(BUILD)/tests/bad_pin_order.log 2>&1; then \
