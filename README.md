@@ -73,6 +73,7 @@ commit that carries this README.
 | router violations | none | tile 0, selector 0, top 1 (M4 corner spacing) | run 09 sign-off runs |
 | DRC and LVS | clean (ASAP7: no class beyond a stock block's) | both pass at every level | run 09 sign-off runs |
 | flat timing across the levels, both modes | no negative slack | func: +7.5 ps setup at SS, +8.8 ps hold at FF; shift: +8.8 ps hold at FF | run 09, `make flat-timing` |
+| south-edge pin order of the routed top | the router's order | all 417 pins in order | run 09, `make check-pin-order` |
 | bus plan of the routed top | latencies as specified | 20 buses traced; broadcast 4 at every tile, fetch 6, 4, 4, 6 | run 09, `scripts/bus_plan.py` on the routed top |
 | clock arrival at port registers | within the 10 ps that the port budgets allow | tile -13.6 to +27.5 ps at FF; top registers facing tile 0 43.0 ps late at SS | run 09, `make clock-report` |
 | sign-off verdict | SIGNOFF PASS | tile PASS, selector OPEN (IR), top OPEN (IR, one routing marker) in run 09; tile PASS, selector FAIL (one hold endpoint, -2.4 ps) in run 10 | runs 09 and 10 |
