@@ -42,7 +42,8 @@ source $::env(FLOW_DIR)/dont_use.tcl
 set_dont_use $dont_use
 
 # The platform's *xp* pattern also bars the delay cells, without which hold repair ran out of buffers.
-unset_dont_use {HB1xp67_ASAP7_75t_* HB2xp67_ASAP7_75t_* HB3xp67_ASAP7_75t_* HB4xp67_ASAP7_75t_*}
+set delay_cells {HB1xp67_ASAP7_75t_* HB2xp67_ASAP7_75t_* HB3xp67_ASAP7_75t_* HB4xp67_ASAP7_75t_*}
+unset_dont_use $delay_cells
 
 # The clock wire estimate of the platform (51 ohm/um) is well above M5, where the tree is routed.
 set_wire_rc -clock -layer M5

@@ -25,14 +25,19 @@ read_extracted 6_4_eco_before
 reports 6_4_eco_before
 
 # PLACEMENT BEFORE THE CHANGE
-proc placement {} {
-  set found {}
-  foreach inst [[ord::get_db_block] getInsts] {
-    dict set found [$inst getName] [list {*}[$inst getLocation] [[$inst getMaster] getName]]
-  }
-  return $found
+proc placement_of {inst} {
+  return [list {*}[$inst getLocation] [[$inst getMaster] getName]]
 }
-set before [placement]
+set before {}
+foreach inst [$block getInsts] {
+  dict set before [$inst getName] [placement_of $inst]
+}
+
+proc unchanged {inst} {
+  global before
+  set name [$inst getName]
+  return [expr {[dict exists $before $name] && [dict get $before $name] eq [placement_of $inst]}]
+}
 
 proc net_pins {} {
   set found {}
@@ -48,11 +53,9 @@ set pins_before [net_pins]
 # LEGALIZATION
 # Cells that the change did not touch are held in place, so that only new and resized cells move.
 proc legalize_change {} {
-  global before block
+  global block
   foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {[dict exists $before $name] && [dict get $before $name] eq [list {*}[$inst getLocation] [[$inst getMaster] getName]]
-      && [$inst getPlacementStatus] eq "PLACED"} {
+    if {[unchanged $inst] && [$inst getPlacementStatus] eq "PLACED"} {
       $inst setPlacementStatus LOCKED
     }
   }
@@ -68,9 +71,9 @@ proc legalize_change {} {
 # RELEASED WIRES
 # Every net on a cell that is new, moved or resized, and every net whose pins changed, loses its wires before the
 # global router closes its window, since the router and repair read a routed net's wires as its route. Only those
-# nets are routed again.
+# nets get new global routes.
 proc release_touched_nets {} {
-  global before pins_before block
+  global pins_before block
   set touched {}
   dict for {name pins} [net_pins] {
     if {![dict exists $pins_before $name] || [dict get $pins_before $name] ne $pins} {
@@ -81,8 +84,7 @@ proc release_touched_nets {} {
     }
   }
   foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {[dict exists $before $name] && [dict get $before $name] eq [list {*}[$inst getLocation] [[$inst getMaster] getName]]} {
+    if {[unchanged $inst]} {
       continue
     }
     foreach iterm [$inst getITerms] {
@@ -112,9 +114,9 @@ global_route -start_incremental -allow_congestion
 mode shift
 # The delay cells are barred from electrical repair, which took an HB1 as a repeater on the top's broadcast (615 ps of
 # slew at SS, run 09); hold repair gets them back.
-set_dont_use {HB1xp67_ASAP7_75t_* HB2xp67_ASAP7_75t_* HB3xp67_ASAP7_75t_* HB4xp67_ASAP7_75t_*}
+set_dont_use $delay_cells
 repair_design -slew_margin 15 -cap_margin 10
-unset_dont_use {HB1xp67_ASAP7_75t_* HB2xp67_ASAP7_75t_* HB3xp67_ASAP7_75t_* HB4xp67_ASAP7_75t_*}
+unset_dont_use $delay_cells
 repair_timing -hold -setup_margin 5 -hold_margin $hold_margin -verbose
 mode func
 repair_timing -setup -hold -setup_margin 5 -hold_margin $hold_margin -verbose
@@ -142,8 +144,7 @@ global_connect
 
 set changed 0
 foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {![dict exists $before $name] || [dict get $before $name] ne [list {*}[$inst getLocation] [[$inst getMaster] getName]]} {
+  if {![unchanged $inst]} {
     incr changed
   }
 }

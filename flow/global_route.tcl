@@ -43,9 +43,9 @@ write_slack 6_2_grt_before_repair.timing
 # The scan enable is a constant in func, which repair leaves alone, so it is freed for the electrical repair. Slew gets
 # a margin because extracted wires come out longer than the estimate. The delay cells are for hold repair only.
 unset_case_analysis [get_ports scan_en]
-set_dont_use {HB1xp67_ASAP7_75t_* HB2xp67_ASAP7_75t_* HB3xp67_ASAP7_75t_* HB4xp67_ASAP7_75t_*}
+set_dont_use $delay_cells
 repair_design -slew_margin 10 -cap_margin 10
-unset_dont_use {HB1xp67_ASAP7_75t_* HB2xp67_ASAP7_75t_* HB3xp67_ASAP7_75t_* HB4xp67_ASAP7_75t_*}
+unset_dont_use $delay_cells
 set_case_analysis 0 [get_ports scan_en]
 repair_timing -setup_margin 10 -hold_margin 10 -verbose
 
