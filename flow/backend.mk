@@ -102,6 +102,7 @@ signoff: signoff-tile signoff-selector signoff-top
 	done
 
 handoff: signoff
-	@status=0; for target in handoff-views check-pin-order clock-report flat-timing bus-plan plan-checks scan-sim; do \
+	@status=0; for target in handoff-views check-pin-order clock-report flat-timing bus-plan plan-checks scan-sim-routed \
+		latency-netlist; do \
 		$(MAKE) --no-print-directory $$target || status=1; \
 	done; exit $$status

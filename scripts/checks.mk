@@ -6,13 +6,19 @@ CHECKS_THREADS := 4
 .PHONY: scan-sim scan-sim-fails reset-x reset-x-fails
 
 # SCAN SHIFT
-# Netlists come from the placed databases, which these targets never rebuild.
+# Netlists come from the placed databases, which these targets never rebuild; scan-sim-routed reads the routed ones.
 SCAN_LEVELS := knn_tile knn_selector knn_top
 
+.PHONY: scan-sim-routed
 scan-sim:
 	$(PYTHON) scripts/scan_sim.py --levels $(SCAN_LEVELS) --out $(CHECKS_DIR)/scan \
 		--report $(CHECKS_DIR)/scan_chains.txt --threads $(CHECKS_THREADS)
 	@cat $(CHECKS_DIR)/scan_chains.txt
+
+scan-sim-routed:
+	$(PYTHON) scripts/scan_sim.py --levels $(SCAN_LEVELS) --out $(CHECKS_DIR)/scan_routed --stage 6_final \
+		--report $(CHECKS_DIR)/scan_chains_routed.txt --threads $(CHECKS_THREADS)
+	@cat $(CHECKS_DIR)/scan_chains_routed.txt
 
 # The bad tile netlist has chain 0 cut and one flop of chain 1 with its scan enable tied low.
 scan-sim-fails:

@@ -17,16 +17,12 @@ write_spef $out/${level}_$view.spef
 read_spef $out/${level}_$view.spef
 
 # CONSTRAINTS
-# A timing view must not carry the input driving cell, which would count into every arc. The top's SDC sets it in
-# every session, so the command is stubbed out while the SDC is read. Port delays count from the built tree.
+# A timing view must not carry the input driving cell, which would count into every arc: every level's SDC leaves it
+# out when timing_model is set. Port delays count from the built tree.
 set ::clock_tree_built 1
 set ::timing_model 1
 set ::env(MODE) func
-rename ::set_driving_cell ::handoff_set_driving_cell
-proc ::set_driving_cell {args} {}
 read_sdc $root/constraints/$level.sdc
-rename ::set_driving_cell {}
-rename ::handoff_set_driving_cell ::set_driving_cell
 write_sdc -no_timestamp ${level}_${view}_model.sdc
 set written [open ${level}_${view}_model.sdc]
 if {[string match *set_driving_cell* [read $written]]} {

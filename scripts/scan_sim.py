@@ -194,8 +194,8 @@ def run(command, log, **options):
     return result.returncode
 
 
-def write_netlist(level, out_dir, threads):
-    database = Path("build") / level / "5_place.odb"
+def write_netlist(level, out_dir, threads, stage):
+    database = Path("build") / level / f"{stage}.odb"
     netlist = out_dir / f"{level}.v"
     script = out_dir / "write_netlist.tcl"
     script.write_text(
@@ -422,6 +422,7 @@ def main():
     parser.add_argument("--report", default=None, help="chain table for the integration notes")
     parser.add_argument("--threads", type=int, default=4)
     parser.add_argument("--netlist-only", action="store_true", help="write the netlists and stop")
+    parser.add_argument("--stage", default="5_place", help="database the netlists come from (5_place or 6_final)")
     args = parser.parse_args()
 
     given = dict(item.split("=", 1) for item in args.netlist)
@@ -438,11 +439,11 @@ def main():
             netlist_path = Path(given[level])
             sources[level] = f"netlist {netlist_path}"
         else:
-            database = Path("build") / level / "5_place.odb"
+            database = Path("build") / level / f"{args.stage}.odb"
             if database.exists():
                 stamp = time.strftime("%Y-%m-%d %H:%M", time.localtime(database.stat().st_mtime))
                 sources[level] = f"{database} of {stamp}"
-            netlist_path = write_netlist(level, out_dir, args.threads)
+            netlist_path = write_netlist(level, out_dir, args.threads, args.stage)
         if args.netlist_only:
             continue
         rows, composed, problems = check_level(level, netlist_path, out_dir, args.threads, partitions)
