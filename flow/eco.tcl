@@ -166,6 +166,15 @@ if {$changed > 0} {
     -droute_end_iter 20 \
     -verbose 1
 }
+
+# Extraction rewrites the wires and drops the router's patches, so the routed database is written first. An
+# unchanged level lost its patches to the first extraction and takes its input's wires.
+if {$changed > 0} {
+  write_db $::env(OUTPUT)
+  set routed $::env(OUTPUT)
+} else {
+  set routed $::env(INPUT)
+}
 set report [open 6_4_eco.drc w]
 puts $report "router_violations [expr {$changed > 0 ? [detailed_route_num_drvs] : "unchanged"}]"
 close $report
@@ -184,7 +193,9 @@ proc slower_vt {master} {
   return ""
 }
 
+set swapped {}
 proc hold_touch_up {hold_target setup_margin} {
+  global swapped
   set swaps 0
   for {set round 0} {$round < 20} {incr round} {
     # The path ends go stale at the first swap, so their driver pins are read out first.
@@ -215,6 +226,7 @@ proc hold_touch_up {hold_target setup_margin} {
           $inst swapMaster $master
           continue
         }
+        dict set swapped [$inst getName] $slower
         incr swaps
         set progress 1
         break
@@ -235,7 +247,17 @@ foreach name {shift func} {
   mode $name
   hold_touch_up $hold_margin 5
 }
-write_db $::env(OUTPUT)
+
+# The swaps go into the routed database in a session of its own.
+set script [open 6_4_eco_swaps.tcl w]
+puts $script "read_db [list $routed]"
+puts $script {set block [ord::get_db_block]}
+dict for {name master} $swapped {
+  puts $script "\[\$block findInst [list $name]\] swapMaster \[\[ord::get_db\] findMaster $master\]"
+}
+puts $script "write_db [list $::env(OUTPUT)]"
+close $script
+exec openroad -no_init -exit -threads 1 -log 6_4_eco_swaps.log 6_4_eco_swaps.tcl >@ stdout 2>@ stderr
 
 # TIMING AFTER THE CHANGE
 # The SDC is read again for each report, since the worst slack that a session keeps was stale after the swaps.
