@@ -8,6 +8,8 @@ import sys
 import time
 from pathlib import Path
 
+from verilog_netlist import Netlist, netlist_script
+
 PLATFORM_DIR = Path(os.environ.get("PLATFORM_DIR", "/opt/orfs/flow/platforms/asap7"))
 LIB_CORNER = "tt"
 LIB_GROUPS = ["AO", "INVBUF", "OA", "SIMPLE", "SEQ"]
@@ -22,91 +24,10 @@ LEVELS = {
     "knn_top": [10, 11],
 }
 
-TOKEN = re.compile(r"\\\S+|[A-Za-z_][A-Za-z0-9_$]*(?:\[\d+\])?|\d+'[bBhHdD][0-9a-fA-FxzXZ_]+|\d+|[(){},;.=:\[\]]")
 SCAN_FLOP = re.compile(r"^SDF")
 PLAIN_FLOP = re.compile(r"^(DFF|ASYNC_DFF)")
 PASS_CELL = re.compile(r"^(BUF|HB)")
 INVERTER = re.compile(r"^INV")
-
-
-# NETLIST
-class Netlist:
-    def __init__(self, path):
-        self.text = Path(path).read_text()
-        self.ports = {}            # name -> (direction, width)
-        self.port_order = []
-        self.instances = {}        # name -> (master, {pin: net}, (start, end))
-        self.assigns = []          # (target, source)
-        self.module = None
-        self._parse()
-
-    def _parse(self):
-        body = re.sub(r"//[^\n]*", lambda found: " " * len(found.group(0)), self.text)
-        tokens = [(m.group(0), m.start()) for m in TOKEN.finditer(body)]
-        position = 0
-
-        def statement_end(index):
-            while tokens[index][0] != ";":
-                index += 1
-            return index
-
-        while position < len(tokens):
-            word = tokens[position][0]
-            if word == "module":
-                self.module = tokens[position + 1][0]
-                position = statement_end(position) + 1
-            elif word in ("input", "output", "inout"):
-                end = statement_end(position)
-                words = [t for t, _ in tokens[position + 1:end]]
-                width = 1
-                if words[0] == "[":
-                    width = abs(int(words[1]) - int(words[3])) + 1
-                    words = words[5:]
-                for name in (w for w in words if w != ","):
-                    self.ports[name] = (word, width)
-                    self.port_order.append(name)
-                position = end + 1
-            elif word in ("wire", "supply0", "supply1"):
-                position = statement_end(position) + 1
-            elif word == "assign":
-                end = statement_end(position)
-                self.assigns.append((tokens[position + 1][0], tokens[position + 3][0]))
-                position = end + 1
-            elif word == "endmodule":
-                position += 1
-            else:
-                end = statement_end(position)
-                self._instance(tokens[position:end + 1])
-                position = end + 1
-
-    def _instance(self, tokens):
-        master, name = tokens[0][0], tokens[1][0]
-        pins = {}
-        index = 3
-        while index < len(tokens) - 2:
-            if tokens[index][0] != ".":
-                index += 1
-                continue
-            pin = tokens[index + 1][0]
-            index += 3
-            nets = []
-            depth = 0
-            while True:
-                token = tokens[index][0]
-                if token == "(":
-                    depth += 1
-                elif token == ")":
-                    if depth == 0:
-                        break
-                    depth -= 1
-                elif token not in ("{", "}", ","):
-                    nets.append(token)
-                index += 1
-            if len(nets) == 1:
-                pins[pin] = nets[0]
-            for bit, net in enumerate(reversed(nets)):
-                pins[f"{pin}[{bit}]"] = net
-        self.instances[name] = (master, pins, (tokens[0][1], tokens[-1][1] + 1))
 
 
 # CHAIN WALK
@@ -114,7 +35,7 @@ class Walker:
     def __init__(self, netlist):
         self.netlist = netlist
         self.loads = {}
-        for name, (master, pins, _) in netlist.instances.items():
+        for name, (master, pins) in netlist.instances.items():
             if SCAN_FLOP.match(master) and "SI" in pins:
                 self.loads.setdefault(pins["SI"], []).append(("flop", name))
             elif (PASS_CELL.match(master) or INVERTER.match(master)) and "A" in pins:
@@ -125,11 +46,8 @@ class Walker:
                         self.loads.setdefault(net, []).append(("partition", (name, pin)))
         for target, source in netlist.assigns:
             self.loads.setdefault(source, []).append(("assign", target))
-        for port, (direction, width) in netlist.ports.items():
-            if direction == "output":
-                for bit in range(width):
-                    net = f"{port}[{bit}]" if width > 1 else port
-                    self.loads.setdefault(net, []).append(("port", net))
+        for net in netlist.port_bits("output"):
+            self.loads.setdefault(net, []).append(("port", net))
 
     def next_stops(self, net, inverted=False, seen=None):
         # Buffers and inverters between two chain elements are passed through.
@@ -140,7 +58,7 @@ class Walker:
                 if what in seen:
                     continue
                 seen.add(what)
-                master, pins, _ = self.netlist.instances[what]
+                master, pins = self.netlist.instances[what]
                 if "Y" in pins:
                     stops += self.next_stops(pins["Y"], inverted ^ bool(INVERTER.match(master)), seen)
             elif kind == "assign":
@@ -182,8 +100,8 @@ class Walker:
 
 
 def flop_counts(netlist):
-    scan = [n for n, (m, _, _) in netlist.instances.items() if SCAN_FLOP.match(m)]
-    plain = [n for n, (m, _, _) in netlist.instances.items() if PLAIN_FLOP.match(m)]
+    scan = [n for n, (m, _) in netlist.instances.items() if SCAN_FLOP.match(m)]
+    plain = [n for n, (m, _) in netlist.instances.items() if PLAIN_FLOP.match(m)]
     return scan, plain
 
 
@@ -198,18 +116,7 @@ def write_netlist(level, out_dir, threads, stage):
     database = Path("build") / level / f"{stage}.odb"
     netlist = out_dir / f"{level}.v"
     script = out_dir / "write_netlist.tcl"
-    script.write_text(
-        f"# Generated by {' '.join(sys.argv)}\n"
-        f"read_db {database}\n"
-        "set physical {}\n"
-        "foreach library [[ord::get_db] getLibs] {\n"
-        "  foreach master [$library getMasters] {\n"
-        "    if {[regexp {^(CORE_WELLTAP|CORE_SPACER|CORE_ANTENNACELL|ENDCAP)} [$master getType]]} {\n"
-        "      lappend physical [$master getName]\n"
-        "    }\n"
-        "  }\n"
-        "}\n"
-        f"write_verilog -remove_cells $physical {netlist}\n")
+    script.write_text(f"# Generated by {' '.join(sys.argv)}\n" + netlist_script(database, netlist))
     # The flow may be rewriting the database, so a failed read is tried again.
     for _ in range(4):
         if database.exists() and run(["openroad", "-no_init", "-exit", "-threads", str(threads), str(script)],
@@ -321,7 +228,7 @@ def write_bench(path, netlist, chains):
 def simulate(level, out_dir, netlist_path, netlist, chains, threads):
     bench = out_dir / "scan_tb.sv"
     write_bench(bench, netlist, chains)
-    masters = {m for m, _, _ in netlist.instances.values()}
+    masters = {m for m, _ in netlist.instances.values()}
     gates = [CLOCK_GATE_MODELS[m] for m in sorted(masters) if m in CLOCK_GATE_MODELS]
     unmodelled = [m for m in masters if m.startswith("ICG") and m not in CLOCK_GATE_MODELS]
     if unmodelled:

@@ -5,7 +5,8 @@ import sys
 from pathlib import Path
 
 sys.path.insert(0, str(Path(__file__).resolve().parent.parent / "scripts"))
-from scan_sim import TOKEN, cell_models, run  # noqa: E402
+from scan_sim import cell_models, run  # noqa: E402
+from verilog_netlist import Netlist, netlist_script  # noqa: E402
 
 LEVELS = ["knn_top", "knn_tile", "knn_selector"]
 TILES = 4
@@ -15,77 +16,6 @@ LATCH = re.compile(r"^(DHL|DLL|ICG)")
 CONSTANT = re.compile(r"^\d+'[bB]")
 ANSI_PORT = re.compile(r"\b(input|output|inout)\s+(?:wire\s+|reg\s+|logic\s+)?(?:\[[^\]]*\]\s*)?(\w+)")
 DECLARED_PORT = re.compile(r"^\s*(input|output|inout)\s+(?:\[[^\]]*\]\s*)?([^;]+);", re.M)
-
-
-# NETLIST
-class Netlist:
-    def __init__(self, path):
-        self.ports = {}            # name -> (direction, width)
-        self.instances = {}        # name -> (master, {pin: net})
-        self.assigns = []          # (target, source)
-        self.module = None
-        self._parse(Path(path).read_text())
-
-    def _parse(self, text):
-        body = re.sub(r"//[^\n]*|/\*.*?\*/", " ", text, flags=re.S)
-        tokens = TOKEN.findall(body)
-        position = 0
-        while position < len(tokens):
-            end = position
-            while tokens[end] != ";" and tokens[end] != "endmodule":
-                end += 1
-            statement = tokens[position:end]
-            word = statement[0] if statement else tokens[end]
-            if word == "module":
-                self.module = statement[1]
-            elif word in ("input", "output", "inout"):
-                names = statement[1:]
-                width = 1
-                if names[0] == "[":
-                    width = abs(int(names[1]) - int(names[3])) + 1
-                    names = names[5:]
-                for name in (n for n in names if n != ","):
-                    self.ports[name] = (word, width)
-            elif word == "assign":
-                self.assigns.append((statement[1], statement[3]))
-            elif word not in ("wire", "supply0", "supply1", "endmodule") and len(statement) > 2:
-                self._instance(statement)
-            position = end + 1
-
-    def _instance(self, tokens):
-        master, name = tokens[0], tokens[1]
-        pins = {}
-        index = 3
-        while index < len(tokens):
-            if tokens[index] != ".":
-                index += 1
-                continue
-            pin = tokens[index + 1]
-            index += 3
-            nets = []
-            depth = 0
-            while index < len(tokens):
-                token = tokens[index]
-                if token == "(":
-                    depth += 1
-                elif token == ")":
-                    if depth == 0:
-                        break
-                    depth -= 1
-                elif token not in ("{", "}", ","):
-                    nets.append(token)
-                index += 1
-            if len(nets) == 1:
-                pins[pin] = nets[0]
-            else:
-                for bit, net in enumerate(reversed(nets)):
-                    pins[f"{pin}[{bit}]"] = net
-        self.instances[name] = (master, pins)
-
-    def port_bits(self, direction):
-        for port, (kind, width) in self.ports.items():
-            if kind == direction:
-                yield from ([port] if width == 1 else (f"{port}[{bit}]" for bit in range(width)))
 
 
 # PIN DIRECTIONS
@@ -256,17 +186,7 @@ def find_probes(netlists, outputs):
 # TOOLS
 def write_netlist(level, database, netlist, out_dir, threads):
     script = out_dir / f"write_{level}.tcl"
-    script.write_text(
-        f"read_db {database}\n"
-        "set physical {}\n"
-        "foreach library [[ord::get_db] getLibs] {\n"
-        "  foreach master [$library getMasters] {\n"
-        "    if {[regexp {^(CORE_WELLTAP|CORE_SPACER|CORE_ANTENNACELL|ENDCAP)} [$master getType]]} {\n"
-        "      lappend physical [$master getName]\n"
-        "    }\n"
-        "  }\n"
-        "}\n"
-        f"write_verilog -remove_cells $physical {netlist}\n")
+    script.write_text(netlist_script(database, netlist))
     if run(["openroad", "-no_init", "-exit", "-threads", str(threads), str(script)],
            out_dir / f"write_{level}.log") != 0 or not netlist.exists():
         sys.exit(f"{level}: cannot write the netlist from {database}, see {out_dir / f'write_{level}.log'}")

@@ -20,8 +20,8 @@ edits = [
 ]
 
 text = netlist.text
-for name, pin, net in sorted(edits, key=lambda edit: -netlist.instances[edit[0]][2][0]):
-    start, end = netlist.instances[name][2]
+for name, pin, net in sorted(edits, key=lambda edit: -netlist.spans[edit[0]][0]):
+    start, end = netlist.spans[name]
     block, count = re.subn(rf"\.{pin}\([^)]*\)", f".{pin}({net})", text[start:end], count=1)
     assert count == 1, name
     text = text[:start] + block + text[end:]
