@@ -278,6 +278,19 @@ module knn_tb;
         end
       end
     endfunction
+
+    function void new_cloud(int count, int k, int dims);
+      config_packet(count, k, dims);
+      fill_cloud(0, count);
+      load_packet(0, count);
+    endfunction
+
+    function void random_blocks(int count);
+      repeat (count) begin
+        fill_block();
+        query_packet();
+      end
+    endfunction
   endclass
 
   // BENCH STATE
@@ -552,10 +565,7 @@ module knn_tb;
   task automatic run_workload();
     traffic.fill_cloud(0, MAX_POINTS);
     traffic.load_packet(0, MAX_POINTS);
-    repeat (4) begin
-      traffic.fill_block();
-      traffic.query_packet();
-    end
+    traffic.random_blocks(4);
     wait_idle(100000);
     report_block_cycles(4);
   endtask
@@ -589,76 +599,38 @@ module knn_tb;
   endtask
 
   task automatic run_q_q_cfg_load_q();
-    traffic.config_packet(256, 32, 64);
-    traffic.fill_cloud(0, 256);
-    traffic.load_packet(0, 256);
-    repeat (2) begin
-      traffic.fill_block();
-      traffic.query_packet();
-    end
-    traffic.config_packet(256, 13, 40);
-    traffic.fill_cloud(0, 256);
-    traffic.load_packet(0, 256);
-    traffic.fill_block();
-    traffic.query_packet();
+    traffic.new_cloud(256, 32, 64);
+    traffic.random_blocks(2);
+    traffic.new_cloud(256, 13, 40);
+    traffic.random_blocks(1);
     wait_idle(40000);
   endtask
 
   task automatic run_second_cloud();
-    traffic.config_packet(9, 9, 64);
-    traffic.fill_cloud(0, 9);
-    traffic.load_packet(0, 9);
-    repeat (2) begin
-      traffic.fill_block();
-      traffic.query_packet();
-    end
-    traffic.config_packet(MAX_POINTS, 32, 64);
-    traffic.fill_cloud(0, MAX_POINTS);
-    traffic.load_packet(0, MAX_POINTS);
-    repeat (2) begin
-      traffic.fill_block();
-      traffic.query_packet();
-    end
+    traffic.new_cloud(9, 9, 64);
+    traffic.random_blocks(2);
+    traffic.new_cloud(MAX_POINTS, 32, 64);
+    traffic.random_blocks(2);
     wait_idle(60000);
   endtask
 
   task automatic run_random_ready();
     ready_mode = READY_RANDOM;
     in_gap_percent = 30;
-    traffic.config_packet(64, 20, 16);
-    traffic.fill_cloud(0, 64);
-    traffic.load_packet(0, 64);
-    repeat (6) begin
-      traffic.fill_block();
-      traffic.query_packet();
-    end
-    traffic.config_packet(200, 32, 24);
-    traffic.fill_cloud(0, 200);
-    traffic.load_packet(0, 200);
-    repeat (3) begin
-      traffic.fill_block();
-      traffic.query_packet();
-    end
-    traffic.config_packet(5, 3, 57);
-    traffic.fill_cloud(0, 5);
-    traffic.load_packet(0, 5);
-    repeat (2) begin
-      traffic.fill_block();
-      traffic.query_packet();
-    end
+    traffic.new_cloud(64, 20, 16);
+    traffic.random_blocks(6);
+    traffic.new_cloud(200, 32, 24);
+    traffic.random_blocks(3);
+    traffic.new_cloud(5, 3, 57);
+    traffic.random_blocks(2);
     wait_idle(40000);
 
     // random configurations
     repeat (5) begin
       int count = $urandom_range(300, 1);
       int k = $urandom_range(count < MAX_K ? count : MAX_K, 1);
-      traffic.config_packet(count, k, $urandom_range(MAX_DIMS, 1));
-      traffic.fill_cloud(0, count);
-      traffic.load_packet(0, count);
-      repeat (2) begin
-        traffic.fill_block();
-        traffic.query_packet();
-      end
+      traffic.new_cloud(count, k, $urandom_range(MAX_DIMS, 1));
+      traffic.random_blocks(2);
     end
     wait_idle(80000);
   endtask
@@ -682,31 +654,22 @@ module knn_tb;
 
     // One-beat packets that look like a CONFIG must leave N 24, K 16 and D 40 in force. Each
     // arrives with no block outstanding, when a legal CONFIG would be applied at once.
-    traffic.config_packet(24, 16, 40);
-    traffic.fill_cloud(0, 24);
-    traffic.load_packet(0, 24);
-    traffic.fill_block();
-    traffic.query_packet();
+    traffic.new_cloud(24, 16, 40);
+    traffic.random_blocks(1);
     wait_idle(10000);
     foreach (kinds[i]) begin
       traffic.send(config_lookalike(kinds[i]), 1'b1);
       wait_sent(1000);
       idle(20);
-      traffic.fill_block();
-      traffic.query_packet();
+      traffic.random_blocks(1);
       wait_idle(10000);
     end
   endtask
 
   task automatic run_d8_held();
-    traffic.config_packet(MAX_POINTS, 32, 8);
-    traffic.fill_cloud(0, MAX_POINTS);
-    traffic.load_packet(0, MAX_POINTS);
+    traffic.new_cloud(MAX_POINTS, 32, 8);
     ready_mode = READY_LOW;
-    repeat (4) begin
-      traffic.fill_block();
-      traffic.query_packet();
-    end
+    traffic.random_blocks(4);
     wait (out_valid === 1'b1);
     idle(2500);
     ready_mode = READY_HIGH;
@@ -717,28 +680,19 @@ module knn_tb;
     longint taken;
 
     // during a load
-    traffic.config_packet(256, 16, 32);
-    traffic.fill_cloud(0, 256);
-    traffic.load_packet(0, 256);
-    traffic.fill_block();
-    traffic.query_packet();
+    traffic.new_cloud(256, 16, 32);
+    traffic.random_blocks(1);
     idle(300);
     reset_engine(3);
 
     // first beat at the first ready edge, before any load
-    traffic.fill_block();
-    traffic.query_packet();
+    traffic.random_blocks(1);
     wait_idle(4000);
     if (ready_rise_cycle == 0) fail("in_ready never rose");
 
     // during the passes of a block
-    traffic.config_packet(64, 16, 64);
-    traffic.fill_cloud(0, 64);
-    traffic.load_packet(0, 64);
-    repeat (2) begin
-      traffic.fill_block();
-      traffic.query_packet();
-    end
+    traffic.new_cloud(64, 16, 64);
+    traffic.random_blocks(2);
     wait_sent(4000);
     idle(700);
     if (block_end_cycles.size() != 1) begin
@@ -747,60 +701,44 @@ module knn_tb;
     reset_engine(5);
 
     // one-edge pulse during read-out
-    traffic.config_packet(32, 32, 24);
-    traffic.fill_cloud(0, 32);
-    traffic.load_packet(0, 32);
-    traffic.fill_block();
-    traffic.query_packet();
+    traffic.new_cloud(32, 32, 24);
+    traffic.random_blocks(1);
     ready_mode = READY_RANDOM;
     taken = beats_received;
     wait (beats_received >= taken + 5);
     reset_engine(1);
     ready_mode = READY_HIGH;
-    traffic.fill_block();
-    traffic.query_packet();
+    traffic.random_blocks(1);
     wait_idle(4000);
 
     // one-edge pulse inside a QUERY packet, then a CONFIG at the first ready edge
-    traffic.fill_block();
-    traffic.query_packet();
+    traffic.random_blocks(1);
     wait (traffic.beats.size() < 10);
     reset_engine(1);
     traffic.config_packet(16, 8, 8);
-    traffic.fill_block();
-    traffic.query_packet();
+    traffic.random_blocks(1);
     wait_idle(4000);
 
     // during the norm sweep
-    traffic.config_packet(128, 8, 64);
-    traffic.fill_cloud(0, 128);
-    traffic.load_packet(0, 128);
-    traffic.fill_block();
-    traffic.query_packet();
+    traffic.new_cloud(128, 8, 64);
+    traffic.random_blocks(1);
     wait_sent(4000);
     idle(100);
     reset_engine(2);
 
     // with a result offered and out_ready low
     ready_mode = READY_LOW;
-    traffic.fill_block();
-    traffic.query_packet();
+    traffic.random_blocks(1);
     wait (out_valid === 1'b1);
     idle(20);
     reset_engine(2);
     ready_mode = READY_HIGH;
-    traffic.fill_block();
-    traffic.query_packet();
+    traffic.random_blocks(1);
     wait_idle(4000);
 
     // normal traffic afterwards, on a new cloud
-    traffic.config_packet(48, 10, 64);
-    traffic.fill_cloud(0, 48);
-    traffic.load_packet(0, 48);
-    repeat (2) begin
-      traffic.fill_block();
-      traffic.query_packet();
-    end
+    traffic.new_cloud(48, 10, 64);
+    traffic.random_blocks(2);
     wait_idle(10000);
     if (resets != 6) fail($sformatf("%0d resets seen in traffic, 6 applied", resets));
   endtask
@@ -853,39 +791,28 @@ module knn_tb;
     traffic.config_packet(8, 4, 16);
     traffic.fill_cloud(0, 16);
     traffic.load_packet(0, 16);
-    traffic.fill_block();
-    traffic.query_packet();
+    traffic.random_blocks(1);
     traffic.config_packet(16, 8, 16);
     traffic.query_packet();
     traffic.config_packet(13, 13, 16);
-    traffic.fill_block();
-    traffic.query_packet();
+    traffic.random_blocks(1);
 
     // raise D over points loaded under a smaller D
-    traffic.config_packet(16, 8, 32);
-    traffic.fill_cloud(0, 16);
-    traffic.load_packet(0, 16);
-    traffic.fill_block();
-    traffic.query_packet();
+    traffic.new_cloud(16, 8, 32);
+    traffic.random_blocks(1);
     traffic.config_packet(16, 8, 64);
     traffic.query_packet();
 
     // smallest legal configuration
     traffic.config_packet(1, 1, 1);
-    traffic.fill_block();
-    traffic.query_packet();
+    traffic.random_blocks(1);
     wait_idle(20000);
   endtask
 
   task automatic run_held_blocks();
-    traffic.config_packet(8, 8, 8);
-    traffic.fill_cloud(0, 8);
-    traffic.load_packet(0, 8);
+    traffic.new_cloud(8, 8, 8);
     ready_mode = READY_LOW;
-    repeat (3) begin
-      traffic.fill_block();
-      traffic.query_packet();
-    end
+    traffic.random_blocks(3);
     wait_sent(4000);
     idle(2000);
     if (out_valid !== 1'b1) fail("no result offered while out_ready was held low");
@@ -898,10 +825,7 @@ module knn_tb;
     traffic.load_packet(0, 512);
     traffic.load_packet(512, 512);
     traffic.config_packet(1000, 17, 48);
-    repeat (2) begin
-      traffic.fill_block();
-      traffic.query_packet();
-    end
+    traffic.random_blocks(2);
     wait_idle(60000);
   endtask
 
