@@ -38,7 +38,7 @@ RESET_X_SOURCES := rtl/knn_pkg.sv $(filter-out rtl/knn_pkg.sv,$(sort $(wildcard 
 	$(sort $(wildcard models/*.v)) tb/knn_reset_x_tb.sv
 
 # Icarus takes no concurrent assertions, so they are left out.
-$(RESET_X_DIR)/knn_reset_x_tb.vvp: $(RESET_X_SOURCES)
+$(RESET_X_DIR)/knn_reset_x_tb.vvp: $(RESET_X_SOURCES) tb/knn_top_harness.svh
 	@mkdir -p $(@D)
 	@iverilog -g2012 -gno-assertions -Irtl -s knn_reset_x_tb -o $@ $(RESET_X_SOURCES) > $(@D)/iverilog.log 2>&1 || \
 		{ grep -v 'sorry: constant selects' $(@D)/iverilog.log; exit 1; }

@@ -7,6 +7,7 @@ BENCH_RUNS := workload falling q_q_cfg_load_q second_cloud random_ready malforme
               reset_mid ties_extremes config_after_load held_blocks split_load
 BENCH_VERILATOR := verilator --binary --timing -Wno-fatal -Irtl
 BENCH_CHECKS := tb/knn_internal_checks.sv
+BENCH_HARNESS := tb/knn_top_harness.svh
 
 # A run passes when its last line, ahead of the simulator's own report, is BENCH PASS.
 define bench_check
@@ -15,12 +16,12 @@ endef
 
 .PHONY: bench latency model-test
 
-$(BENCH_DIR)/obj/knn_tb: $(BENCH_RTL) $(BENCH_MODELS) $(BENCH_CHECKS) tb/knn_tb.sv
+$(BENCH_DIR)/obj/knn_tb: $(BENCH_RTL) $(BENCH_MODELS) $(BENCH_CHECKS) $(BENCH_HARNESS) tb/knn_tb.sv
 	mkdir -p $(BENCH_DIR)/obj
 	$(BENCH_VERILATOR) --top-module knn_tb $(BENCH_RTL) $(BENCH_MODELS) $(BENCH_CHECKS) tb/knn_tb.sv \
 	  -o knn_tb --Mdir $(BENCH_DIR)/obj -j $(BENCH_JOBS)
 
-$(BENCH_DIR)/latency/knn_latency_tb: $(BENCH_RTL) $(BENCH_MODELS) $(BENCH_CHECKS) tb/knn_latency_tb.sv
+$(BENCH_DIR)/latency/knn_latency_tb: $(BENCH_RTL) $(BENCH_MODELS) $(BENCH_CHECKS) $(BENCH_HARNESS) tb/knn_latency_tb.sv
 	mkdir -p $(BENCH_DIR)/latency
 	$(BENCH_VERILATOR) --top-module knn_latency_tb $(BENCH_RTL) $(BENCH_MODELS) $(BENCH_CHECKS) tb/knn_latency_tb.sv \
 	  -o knn_latency_tb --Mdir $(BENCH_DIR)/latency -j $(BENCH_JOBS)

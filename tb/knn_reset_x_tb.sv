@@ -2,44 +2,15 @@
 
 module knn_reset_x_tb;
 
-  localparam real HALF_PERIOD = 0.469;
   localparam int RESET_EDGES = 4;
   localparam int READY_LIMIT = 16;
   localparam int IDLE_CYCLES = 200;
   localparam int CONFIG_CYCLES = 100;
   localparam int CONTROLS = 33;
 
-  logic         clk = 1'b0;
-  logic         rst_n = 1'b0;
-  logic         in_valid = 1'b0;
-  logic         in_ready;
-  logic [255:0] in_data = '0;
-  logic         in_last = 1'b0;
-  logic         out_valid;
-  logic         out_ready = 1'b1;
-  logic [127:0] out_data;
-  logic         out_last;
-  logic         scan_en = 1'b0;
-  logic [11:0]  scan_in = '0;
-  logic [11:0]  scan_out;
+  logic out_ready = 1'b1;
 
-  knn_top dut (
-    .clk       (clk),
-    .rst_n     (rst_n),
-    .in_valid  (in_valid),
-    .in_ready  (in_ready),
-    .in_data   (in_data),
-    .in_last   (in_last),
-    .out_valid (out_valid),
-    .out_ready (out_ready),
-    .out_data  (out_data),
-    .out_last  (out_last),
-    .scan_en   (scan_en),
-    .scan_in   (scan_in),
-    .scan_out  (scan_out)
-  );
-
-  always #(HALF_PERIOD) clk = ~clk;
+  `include "tb/knn_top_harness.svh"
 
   // CONTROL SIGNALS
   logic [CONTROLS-1:0] control;
@@ -195,7 +166,7 @@ module knn_reset_x_tb;
 
   // WATCHDOG
   initial begin
-    #(2.0 * HALF_PERIOD * (RESET_EDGES + READY_LIMIT + IDLE_CYCLES + CONFIG_CYCLES + 1000));
+    repeat (RESET_EDGES + READY_LIMIT + IDLE_CYCLES + CONFIG_CYCLES + 1000) @(negedge clk);
     fail("watchdog: run did not finish");
     finish_run();
   end
