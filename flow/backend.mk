@@ -1,17 +1,18 @@
-.PHONY: eco-tile eco-selector eco-top
+.PHONY: eco-tile eco-selector eco-top touch-tile touch-selector touch-top
 .PHONY: cts-tile route-tile final-tile gds-tile report-tile signoff-tile abstract-final-tile
 .PHONY: cts-top route-top final-top gds-top report-top signoff-top bump-sources
 .PHONY: cts-selector route-selector final-selector gds-selector report-selector signoff-selector abstract-final-selector
 
 # BACK-END STAGES
 # The same checkpoint convention as the front end. From the clock tree on, each session loads SS and FF together.
-# The ECO stage repairs what extraction shows on the routed database at SS and FF together, and routes again only the
-# nets that the change touched.
+# The ECO stage repairs what extraction shows on the routed database at SS and FF together and routes the level again
+# from its global routes. The touch-up stage mends the last misses by threshold-voltage swaps, with no wire changes.
 $(eval $(call stage,cts,5_place.odb,6_1_cts.odb,flow/corners.tcl flow/$$*/cts.tcl,FINAL_VIEWS))
 $(eval $(call stage,global_route,6_1_cts.odb,6_2_grt.odb,flow/corners.tcl flow/$$*/global_route.tcl,FINAL_VIEWS))
 $(eval $(call stage,route,6_2_grt.odb,6_3_route.odb,flow/corners.tcl,FINAL_VIEWS))
-$(eval $(call stage,eco,6_3_route.odb,6_4_eco.odb,flow/corners.tcl,FINAL_VIEWS))
-$(eval $(call stage,finish,6_4_eco.odb,6_final.odb,flow/corners.tcl,FINAL_VIEWS))
+$(eval $(call stage,eco,6_3_route.odb,6_4_eco.odb,flow/corners.tcl flow/modes.tcl,FINAL_VIEWS))
+$(eval $(call stage,touch_up,6_4_eco.odb,6_5_touch.odb,flow/corners.tcl flow/modes.tcl,FINAL_VIEWS))
+$(eval $(call stage,finish,6_5_touch.odb,6_final.odb,flow/corners.tcl,FINAL_VIEWS))
 $(eval $(call stage,report,6_final.odb,6_report.timing,flow/corners.tcl,FINAL_VIEWS))
 
 # STREAM
@@ -68,6 +69,7 @@ report-tile: $(BUILD)/knn_tile/6_report.timing
 signoff-tile: $(BUILD)/signoff/knn_tile/report.json
 abstract-final-tile: $(BUILD)/knn_tile/final/abstract.done
 eco-tile: $(BUILD)/knn_tile/6_4_eco.odb
+touch-tile: $(BUILD)/knn_tile/6_5_touch.odb
 cts-selector: $(BUILD)/knn_selector/6_1_cts.odb
 route-selector: $(BUILD)/knn_selector/6_3_route.odb
 final-selector: $(BUILD)/knn_selector/6_final.odb
@@ -76,6 +78,7 @@ report-selector: $(BUILD)/knn_selector/6_report.timing
 signoff-selector: $(BUILD)/signoff/knn_selector/report.json
 abstract-final-selector: $(BUILD)/knn_selector/final/abstract.done
 eco-selector: $(BUILD)/knn_selector/6_4_eco.odb
+touch-selector: $(BUILD)/knn_selector/6_5_touch.odb
 cts-top: $(BUILD)/knn_top/6_1_cts.odb
 route-top: $(BUILD)/knn_top/6_3_route.odb
 final-top: $(BUILD)/knn_top/6_final.odb
@@ -83,6 +86,7 @@ gds-top: $(BUILD)/knn_top/6_final.gds
 report-top: $(BUILD)/knn_top/6_report.timing
 signoff-top: $(BUILD)/signoff/knn_top/report.json
 eco-top: $(BUILD)/knn_top/6_4_eco.odb
+touch-top: $(BUILD)/knn_top/6_5_touch.odb
 
 # BUMPS
 # The bumps stand on the package's fixed grid. Their feed points are written into the top's sign-off configuration, and

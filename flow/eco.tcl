@@ -1,25 +1,5 @@
 source $::env(FLOW_DIR)/corners.tcl
-set ::clock_tree_built 1
-read_sdc $root/constraints/$level.sdc
-
-proc mode {name} {
-  global root level
-  set ::MODE $name
-  if {$name eq "shift"} {
-    unset_case_analysis [get_ports scan_en]
-  }
-  read_sdc $root/constraints/$level.sdc
-}
-
-proc reports {name} {
-  mode shift
-  write_slack ${name}_shift.timing
-  mode func
-  write_slack ${name}.timing
-  report_checks -path_delay max -group_path_count 10 -format full_clock_expanded -fields {slew cap fanout} > $name.paths
-  report_checks -path_delay min -group_path_count 10 -format full_clock_expanded >> $name.paths
-  report_check_types -max_slew -max_capacitance -max_fanout -violators >> $name.paths
-}
+source $::env(FLOW_DIR)/modes.tcl
 
 read_extracted 6_4_eco_before
 reports 6_4_eco_before
@@ -168,97 +148,16 @@ if {$changed > 0} {
 }
 
 # Extraction rewrites the wires and drops the router's patches, so the routed database is written first. An
-# unchanged level lost its patches to the first extraction and takes its input's wires.
+# unchanged level lost its patches to the first extraction and keeps its input.
 if {$changed > 0} {
   write_db $::env(OUTPUT)
-  set routed $::env(OUTPUT)
 } else {
-  set routed $::env(INPUT)
+  file copy -force $::env(INPUT) $::env(OUTPUT)
 }
 set report [open 6_4_eco.drc w]
 puts $report "router_violations [expr {$changed > 0 ? [detailed_route_num_drvs] : "unchanged"}]"
 close $report
 
-# HOLD TOUCH-UP
-# Repair reads the wires of the nets it changed from the global route, and the routed wires of such a net can be
-# lighter: a scan hop on the selector lost 12 ps this way after routing (run 10). A cell on a path that still misses
-# moves to a slower threshold voltage (SLVT, then LVT, then RVT), which has the same footprint and pins, so no wire
-# changes. A swap stands only if setup through the cell keeps its margin.
-proc slower_vt {master} {
-  foreach {from to} {_SL _L _L _R} {
-    if {[regexp "^(.*_ASAP7_75t)${from}\$" $master -> base]} {
-      return $base$to
-    }
-  }
-  return ""
-}
-
-set swapped {}
-proc hold_touch_up {hold_target setup_margin} {
-  global swapped
-  set swaps 0
-  for {set round 0} {$round < 20} {incr round} {
-    # The path ends go stale at the first swap, so their driver pins are read out first.
-    set paths {}
-    foreach end [find_timing_paths -path_delay min -group_path_count 1000 -endpoint_path_count 1 \
-                   -slack_max $hold_target] {
-      set drivers {}
-      foreach point [lreverse [get_property $end points]] {
-        set pin [get_property $point pin]
-        if {[get_property $pin direction] eq "output" && ![sta::Pin_is_top_level_port $pin]} {
-          lappend drivers [get_full_name $pin]
-        }
-      }
-      lappend paths $drivers
-    }
-    set progress 0
-    foreach drivers $paths {
-      foreach name $drivers {
-        set pin [get_pins $name]
-        set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
-        set master [$inst getMaster]
-        set slower [slower_vt [$master getName]]
-        if {$slower eq ""} {
-          continue
-        }
-        $inst swapMaster [[ord::get_db] findMaster $slower]
-        if {[get_property $pin slack_max] < $setup_margin} {
-          $inst swapMaster $master
-          continue
-        }
-        dict set swapped [$inst getName] $slower
-        incr swaps
-        set progress 1
-        break
-      }
-    }
-    if {!$progress} {
-      break
-    }
-  }
-  set left [llength [find_timing_paths -path_delay min -group_path_count 1000 -endpoint_path_count 1 -slack_max 0]]
-  puts "$::MODE: $swaps cells moved to a slower threshold voltage, [llength $paths] endpoints under\
-    $hold_target ps at the last round, $left under 0"
-  return $swaps
-}
-
-read_extracted 6_4_eco_after
-foreach name {shift func} {
-  mode $name
-  hold_touch_up $hold_margin 5
-}
-
-# The swaps go into the routed database in a session of its own.
-set script [open 6_4_eco_swaps.tcl w]
-puts $script "read_db [list $routed]"
-puts $script {set block [ord::get_db_block]}
-dict for {name master} $swapped {
-  puts $script "\[\$block findInst [list $name]\] swapMaster \[\[ord::get_db\] findMaster $master\]"
-}
-puts $script "write_db [list $::env(OUTPUT)]"
-close $script
-exec openroad -no_init -exit -threads 1 -log 6_4_eco_swaps.log 6_4_eco_swaps.tcl >@ stdout 2>@ stderr
-
 # TIMING AFTER THE CHANGE
-# The SDC is read again for each report, since the worst slack that a session keeps was stale after the swaps.
+read_extracted 6_4_eco_after
 reports 6_4_eco
