@@ -99,12 +99,14 @@ Other targets:
   its back end their routed views, which `make abstract-final-tile
   abstract-final-selector` writes one corner a session.
 * The back end of each level runs clock tree, global route, detailed route,
-  ECO, finish and GDS. The ECO stage repairs the routed level on its
-  extracted parasitics at SS and FF, in both modes, with incremental global
-  routing of the nets it touched; the detailed router then routes the whole
-  level again from those global routes, because given only the touched nets
-  it crashed on the tile and failed on the selector (run 09). A level that
-  repair leaves unchanged keeps its wires.
+  ECO, touch-up, finish and GDS. The ECO stage repairs the routed level on
+  its extracted parasitics at SS and FF, in both modes, with incremental
+  global routing of the nets it touched; the detailed router then routes the
+  whole level again from those global routes, because it could not take the
+  other nets' wires as they stood (runs 09 and 11). A level that repair
+  leaves unchanged keeps its wires. The touch-up stage mends the misses left
+  after that route by moving cells between SLVT, LVT and RVT, which share
+  footprint and pins, so no wire changes (run 11).
 * `make signoff` rebuilds every level to GDS and runs the sign-off command on
   each, the partitions first. `make handoff` adds the views for chip
   integration under `build/handoff/` (`make handoff-views`: GDS, LEF,
@@ -114,8 +116,9 @@ Other targets:
   clock arrival and skew at the port registers of every level
   (`make clock-report`), flat timing across the hierarchy in both modes at SS
   and FF (`make flat-timing`), the bus plan traced from the routed top
-  (`make bus-plan`), utilization and SLVT share (`make plan-checks`) and the
-  scan shift (`make scan-sim`). `HANDOFF_SOURCE` points the views at another
+  (`make bus-plan`), utilization and SLVT share (`make plan-checks`), the
+  scan shift on the routed netlists (`make scan-sim-routed`) and the latency
+  bench on them (`make latency-netlist`). `HANDOFF_SOURCE` points the views at another
   build folder without rebuilding it.
 * `make latency-netlist` runs the latency bench on the routed netlists of
   every level and requires the RTL's figures.
@@ -144,7 +147,7 @@ Other targets:
 |---|---|
 | `rtl/` | SystemVerilog, one module per file; sizes in `knn_pkg.sv` |
 | `models/` | behavioural models of the SRAM macros and the clock-gate cell |
-| `tb/` | the bench (`knn_tb.sv`), the latency bench and the four-state reset bench |
+| `tb/` | the bench (`knn_tb.sv`), the latency bench and the four-state reset bench, with their shared harness (`knn_top_harness.svh`) |
 | `model/` | the Python reference model and its tests |
 | `tests/cases/` | stimulus files that the model wrote, and the bad inputs of the project's own checks |
 | `constraints/` | SDC of each level, both modes |
