@@ -39,8 +39,8 @@ proc swap {inst master} {
   dict set swapped [$inst getName] $master
 }
 
-# Driver pins of each path under the target, the largest stage delay first. Path ends go stale at the first swap,
-# so they are read out before any.
+# Driver pins of each path under the target, the largest stage delay first and the launching register last. Path
+# ends go stale at the first swap, so they are read out before any.
 proc failing_paths {delay target} {
   set paths {}
   foreach end [find_timing_paths -path_delay $delay -group_path_count 1000 -endpoint_path_count 1 \
@@ -50,8 +50,8 @@ proc failing_paths {delay target} {
     foreach point [get_property $end points] {
       set pin [get_property $point pin]
       set arrival [get_property $point arrival]
-      if {[get_property $pin direction] eq "output" && ![sta::Pin_is_top_level_port $pin] && $previous ne ""} {
-        lappend stages [list [get_full_name $pin] [expr {$arrival - $previous}]]
+      if {[get_property $pin direction] eq "output" && ![sta::Pin_is_top_level_port $pin]} {
+        lappend stages [list [get_full_name $pin] [expr {$previous eq "" ? 0 : $arrival - $previous}]]
       }
       set previous $arrival
     }
