@@ -1,30 +1,30 @@
 name,figure,value
 knn_selector,bench_block_cycles,8192
-knn_selector,cell_area_um2,4958.41
+knn_selector,cell_area_um2,4956.88
 knn_selector,core_area_um2,11568.9
 knn_selector,die_area_um2,11845.5
 knn_selector,excepted_endpoints,0
 knn_selector,exceptions,1
-knn_selector,hold_slack_ns,0.009506
+knn_selector,hold_slack_ns,0.00562
 knn_selector,period_ns,0.938
-knn_selector,power_mw,65.963
-knn_selector,setup_slack_ns,0.005259
+knn_selector,power_mw,65.9831
+knn_selector,setup_slack_ns,0.007493
 knn_selector,synth_cells,32139
 knn_selector,timed_endpoints,30289
-knn_selector,wire_length_um,231070
+knn_selector,wire_length_um,232259
 knn_tile,bench_block_cycles,8192
-knn_tile,cell_area_um2,3004.6
+knn_tile,cell_area_um2,3005.52
 knn_tile,core_area_um2,19232.4
 knn_tile,die_area_um2,19560.8
 knn_tile,excepted_endpoints,0
 knn_tile,exceptions,1
-knn_tile,hold_slack_ns,0.008735
+knn_tile,hold_slack_ns,0.01004
 knn_tile,period_ns,0.938
-knn_tile,power_mw,49.7947
-knn_tile,setup_slack_ns,0.019072
+knn_tile,power_mw,49.8156
+knn_tile,setup_slack_ns,0.009756
 knn_tile,synth_cells,16333
 knn_tile,timed_endpoints,19315
-knn_tile,wire_length_um,202793
+knn_tile,wire_length_um,203224
 knn_top,bench_block_cycles,8192
 knn_top,cell_area_um2,2438.91
 knn_top,core_area_um2,120716
