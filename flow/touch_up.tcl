@@ -105,10 +105,131 @@ proc touch_up {delay} {
     $left under 0"
 }
 
+# SLEW
+# Repair worked to 15 ps under the Liberty limit on global-route wires, and a long routed net can still reach it. Its
+# driver moves to a faster Vt while hold through the driver keeps its margin.
+set slew_limit 320
+set slew_margin 10
+proc mend_slew {} {
+  global slew_limit slew_margin hold_margin
+  set drivers {}
+  foreach pin [get_pins -hierarchical * -filter "direction == input"] {
+    if {max([get_property $pin slew_max_rise], [get_property $pin slew_max_fall]) > $slew_limit - $slew_margin} {
+      foreach driver [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == output"] {
+        dict set drivers [get_full_name $driver] 1
+      }
+    }
+  }
+  set swaps 0
+  foreach name [dict keys $drivers] {
+    set pin [get_pins $name]
+    set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
+    set master [[$inst getMaster] getName]
+    set faster [other_vt $master 1]
+    if {$faster eq ""} {
+      continue
+    }
+    swap $inst $faster
+    if {[get_property $pin slack_min] < $hold_margin} {
+      swap $inst $master
+      continue
+    }
+    incr swaps
+  }
+  puts "slew: [dict size $drivers] drivers of pins within $slew_margin ps of the limit, $swaps swapped"
+}
+
+# PORT REGISTER CLOCKS
+# The port skew bound is 5% of the period about the mean arrival of all registers. A leaf buffer that clocks a port
+# register later than the bound less 5 ps moves to a faster Vt, and its parent after it if needed, while setup and
+# hold at the leaf's registers keep their margins. Late arrivals at SS are compared, which overstates the midway
+# figure by the 5% derate.
+set port_skew_bound 46.9
+proc clock_pin_arrival {pin} {
+  return [get_property $pin arrival_max_rise]
+}
+
+proc clock_driver {pin} {
+  return [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == output"]
+}
+
+proc mend_port_clocks {} {
+  global port_skew_bound setup_margin hold_margin
+  set clock_pins {}
+  foreach pin [all_registers -edge_triggered -clock_pins] {
+    if {[string match *_ASAP7_75t_* [get_property [get_cells -of_objects $pin] ref_name]]} {
+      dict set clock_pins [get_full_name [get_cells -of_objects $pin]] $pin
+    }
+  }
+  set inputs {}
+  foreach port [all_inputs] {
+    if {![sta::is_clock_src [sta::get_port_pin $port]] && [get_full_name $port] ni {rst_n scan_en}} {
+      lappend inputs $port
+    }
+  }
+  set port_registers {}
+  foreach pin [concat [get_fanout -from $inputs -endpoints_only -flat] \
+                 [get_fanin -to [all_outputs] -startpoints_only -flat]] {
+    if {![sta::Pin_is_top_level_port $pin]} {
+      set name [get_full_name [get_cells -of_objects $pin]]
+      if {[dict exists $clock_pins $name]} {
+        dict set port_registers $name 1
+      }
+    }
+  }
+  set swaps 0
+  for {set round 0} {$round < 2} {incr round} {
+    set arrivals [lmap pin [dict values $clock_pins] {clock_pin_arrival $pin}]
+    set mean [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
+    set buffers {}
+    foreach name [dict keys $port_registers] {
+      set pin [dict get $clock_pins $name]
+      if {[clock_pin_arrival $pin] - $mean > $port_skew_bound - 5} {
+        set output [clock_driver $pin]
+        if {$round == 1} {
+          set output [clock_driver [get_pins -of_objects [get_cells -of_objects $output] -filter "direction == input"]]
+        }
+        dict set buffers [get_full_name $output] $output
+      }
+    }
+    puts "port clocks, round $round: mean [format %.1f $mean] ps, [dict size $buffers] clock buffers to speed up"
+    dict for {name output} $buffers {
+      set buffer [sta::sta_to_db_inst [get_cells -of_objects $output]]
+      set master [[$buffer getMaster] getName]
+      set faster [other_vt $master 1]
+      if {$faster eq ""} {
+        continue
+      }
+      swap $buffer $faster
+      set kept 1
+      foreach cell [get_cells -of_objects [get_pins -of_objects [get_nets -of_objects $output] -filter "direction == input"]] {
+        foreach pin [get_pins -of_objects $cell] {
+          if {[get_property $pin is_clock]} {
+            continue
+          }
+          set slack [get_property $pin [expr {[get_property $pin direction] eq "input" ? "slack_max" : "slack_min"}]]
+          set margin [expr {[get_property $pin direction] eq "input" ? $setup_margin : $hold_margin}]
+          if {[string is double -strict $slack] && $slack < $margin} {
+            set kept 0
+          }
+        }
+      }
+      if {!$kept} {
+        swap $buffer $master
+        continue
+      }
+      incr swaps
+    }
+  }
+  puts "port clocks: $swaps clock buffers swapped"
+}
+
 # SWAPS
 # Setup and hold in func first. Shift times only the scan hops, so each of its swaps is checked again for setup in
 # func and undone if that misses.
 mode func
+mend_slew
+mend_port_clocks
 touch_up max
 touch_up min
 set func_swaps $swapped
