@@ -38,8 +38,10 @@ Scan
   chains 2t and 2t+1), 8 and 9 through the selector and 10 and 11 through the
   top's own logic. ASAP7's scan flop has only an inverted output, so a chain may
   invert its data. ``make scan-sim`` shifts every chain of each placed level
-  and writes the table below; these figures are from the placed databases of
-  the frozen RTL, commit ``2652486`` (run 06).
+  and ``make scan-sim-routed`` of each routed level, and both write the table
+  below. The figures are from the placed databases of the frozen RTL, commit
+  ``2652486`` (run 06), and the routed databases of run 11 gave the same
+  lengths and inversions, with every chain passing.
 
   =======  =======  =========  =====================
   chain    flops    inverting  through
@@ -136,7 +138,14 @@ that rests on those views is therefore an estimate, at every corner:
 Runs
 ~~~~
 
-The views of every level were written by ``make handoff-views`` with
+In run 11 ``make handoff-views`` wrote every view from the signed-off
+levels (all three SIGNOFF PASS), one session a corner, and ``make
+check-pin-order``, ``bus-plan``, ``clock-report``, ``flat-timing``,
+``plan-checks``, ``scan-sim-routed`` and ``latency-netlist`` passed on them.
+They were run one by one, not as ``make handoff``, which would first have
+rebuilt every level (the run record says why).
+
+Before that, the views of every level were written by ``make handoff-views`` with
 ``HANDOFF_SOURCE`` set to a build in which the partitions and the top had gone
 through the ECO, finish and stream stages, in 3.5 minutes with four threads.
 That build had not been signed off, so ``make handoff`` itself has not run.

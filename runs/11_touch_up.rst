@@ -94,7 +94,68 @@ on global-route wires, and the route left -4.2 ps on a merge path whose
 of that path from LVT to SLVT. One selector hold endpoint stays under the
 10 ps margin (+5.6 ps), because setup through its cells would miss.
 
+The top's first sign-off (touch-up of ``9ea024f``) failed on two figures
+that the partitions did not show:
+
+* slew 321.3 ps at SS on ``u_load_station3/_345_/D`` (limit 320 ps), the end
+  of the load bus to tile 3;
+* port skew 53.6 ps at SS (bound 46.9 ps) on 13 of 794 port registers. The
+  egress and ingress registers on ``clkbuf_leaf_154_clk`` span 56 um of the
+  strip, and that leaf stage alone took 108.7 ps.
+
+Two steps were added ahead of the others (commit ``757d8ad``). The driver of
+any pin within 10 ps of the slew limit moves to a faster Vt. A clock buffer
+that clocks a port register later than the bound less 5 ps moves to a faster
+Vt, then its parent, while setup and hold at its registers keep their
+margins. On the top they swapped 5 drivers and 13 clock buffers, and the
+second sign-off passed. The top's touch-up, finish and GDS were run by their
+scripts with the environment of the make recipes, because a make call with
+another thread count had by then disturbed the build folder's placement
+stamps (below).
+
 Sign-off
 --------
 
-To be completed.
+=====================================  ============  ============  ============
+figure                                 tile          selector      top
+=====================================  ============  ============  ============
+verdict                                SIGNOFF PASS  SIGNOFF PASS  SIGNOFF PASS
+setup at SS, func                      +9.8 ps       +7.5 ps       +11.0 ps
+hold at FF                             +10.0 ps      +5.6 ps       +10.0 ps
+static IR drop, VDD / VSS              0.37 / 0.32%  0.43 / 0.47%  1.15 / 1.83%
+clock-pin slew at TT                   54.3 ps       59.3 ps       54.1 ps
+port skew at SS / TT / FF (bound 46.9) 24.2 / 24.5   44.5 / 30.3   35.3 / 40.4
+                                       / 25.2 ps     / 22.4 ps     / 45.2 ps
+worst data slew at SS (limit 320)      274 ps        270 ps        309.5 ps
+router markers, DRC, LVS               0, pass,      0, pass,      0, pass,
+                                       pass          pass          pass
+cell area                              3,005.5 um2   4,956.9 um2   2,431.8 um2
+=====================================  ============  ============  ============
+
+Every partition run was repeated with ``--record`` after its open row was
+removed, and the top's final run wrote its figures with ``--record``; the
+rows are in ``signoff.csv``. The top's IR drop fell from 3.85% and 4.49%
+(run 09) to 1.15% and 1.83% on the derived grid, and the M4 marker of run 09
+did not return. Both rows left ``signoff/pending``, as did the selector's
+hold row and the top's row for its levels.
+
+What stays open or was not done
+-------------------------------
+
+* The committed touch-up differs from the one the partitions were signed off
+  with. Run on the same ECO databases, it gives the tile the same 10 swaps,
+  and gives the selector 8 more: the clock buffers of ``u_readout``'s beat
+  clock move to SLVT, whose port registers sat 44.5 ps from the mean at SS.
+  Timing came out equal (+7.5 and +5.6 ps). That selector was not signed
+  off.
+* While this record's checks ran, one ``make`` call was given 4 threads
+  where the build used 8. The thread count is part of every stage's stamp,
+  so it rebuilt both partitions through placement and the top through its
+  power grid before it was stopped. The routed databases were not touched.
+  The placement stage at 8 threads was then run again on the tile and did
+  not repeat its bytes: one flop (``u_rows/_2548_``) came out flipped (FN
+  for N). The placed databases that the back end had read were put back
+  from run 10's folder. A later ``make`` in this folder will rebuild the
+  back end of every level.
+* The release run (``make signoff`` and ``make handoff`` from an empty build
+  folder) was not made.

@@ -182,8 +182,19 @@ hold is unrepaired. Area is the standard-cell area of the level, macros aside.
      - 0; DRC clean
      - 3,005; 4,957
 
+   * - 11
+     - every level
+     - ``9ea024f``; top ``757d8ad``
+     - GDS and sign-off, ECO and touch-up stages; every level SIGNOFF PASS
+     - +9.8 (tile); +7.5 (selector); +11.0 (top)
+     - 0; 0; 0
+     - +10.0; +5.6; +10.0 (FF)
+     - 0; 0; 0
+     - 0; DRC clean at every level
+     - 3,006; 4,957; 2,432
+
 Records: ``01_columns.rst``, ``02_selector_fanout.rst``, ``03_placement.rst``,
 ``04_partition_back_end.rst``, ``05_selector_on_track.rst``,
-``06_first_full_pass.rst``, ``07_top_routed.rst``, ``08_partial_rebuild.rst``, ``09_budgets_and_eco.rst``, ``10_power_grid.rst``. The sign-off command's main
+``06_first_full_pass.rst``, ``07_top_routed.rst``, ``08_partial_rebuild.rst``, ``09_budgets_and_eco.rst``, ``10_power_grid.rst``, ``11_touch_up.rst``. The sign-off command's main
 figures of each level are kept in ``signoff.csv``, which ``signoff run
 --record`` writes.

@@ -26,16 +26,16 @@ knn_tile,synth_cells,16333
 knn_tile,timed_endpoints,19315
 knn_tile,wire_length_um,203224
 knn_top,bench_block_cycles,8192
-knn_top,cell_area_um2,2438.91
+knn_top,cell_area_um2,2431.77
 knn_top,core_area_um2,120716
 knn_top,die_area_um2,121535
 knn_top,excepted_endpoints,24
 knn_top,exceptions,3
-knn_top,hold_slack_ns,0.008785
+knn_top,hold_slack_ns,0.010015
 knn_top,multicycles,3
 knn_top,period_ns,0.938
-knn_top,power_mw,282.932
-knn_top,setup_slack_ns,0.019893
+knn_top,power_mw,283.165
+knn_top,setup_slack_ns,0.011016
 knn_top,synth_cells,13055
 knn_top,timed_endpoints,22271
-knn_top,wire_length_um,242272
+knn_top,wire_length_um,242926
