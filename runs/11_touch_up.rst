@@ -139,6 +139,14 @@ rows are in ``signoff.csv``. The top's IR drop fell from 3.85% and 4.49%
 did not return. Both rows left ``signoff/pending``, as did the selector's
 hold row and the top's row for its levels.
 
+The project's own checks were run on the signed-off levels, one target at a
+time: flat timing (func +7.5 ps setup at SS and +6.1 ps hold at FF, shift
++6.1 ps), the routed scan shift (12 chains), the latency bench on the routed
+netlists (equal to the RTL's), the bus plan (20 buses), the pin order (417
+pins), utilization and SLVT share, the clock report and the hand-off views
+(36 files). A tile run with ``--release``, in a folder of its own, also gave
+SIGNOFF PASS.
+
 What stays open or was not done
 -------------------------------
 
