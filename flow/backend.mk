@@ -11,7 +11,7 @@ $(eval $(call stage,cts,5_place.odb,6_1_cts.odb,flow/corners.tcl flow/$$*/cts.tc
 $(eval $(call stage,global_route,6_1_cts.odb,6_2_grt.odb,flow/corners.tcl flow/$$*/global_route.tcl,FINAL_VIEWS))
 $(eval $(call stage,route,6_2_grt.odb,6_3_route.odb,flow/corners.tcl,FINAL_VIEWS))
 $(eval $(call stage,eco,6_3_route.odb,6_4_eco.odb,flow/corners.tcl flow/modes.tcl,FINAL_VIEWS))
-$(eval $(call stage,touch_up,6_4_eco.odb,6_5_touch.odb,flow/corners.tcl flow/modes.tcl,FINAL_VIEWS))
+$(eval $(call stage,touch_up,6_4_eco.odb,6_5_touch.odb,flow/corners.tcl flow/modes.tcl flow/registers.tcl,FINAL_VIEWS))
 $(eval $(call stage,finish,6_5_touch.odb,6_final.odb,flow/corners.tcl,FINAL_VIEWS))
 $(eval $(call stage,report,6_final.odb,6_report.timing,flow/corners.tcl,FINAL_VIEWS))
 

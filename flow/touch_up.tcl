@@ -39,6 +39,19 @@ proc swap {inst master} {
   dict set swapped [$inst getName] $master
 }
 
+# Moves the cell of a pin one Vt step (faster for 1, slower for -1). Returns the cell and its former master, or
+# nothing at the end of the range.
+proc step_vt {pin step} {
+  set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
+  set master [[$inst getMaster] getName]
+  set other [other_vt $master $step]
+  if {$other eq ""} {
+    return {}
+  }
+  swap $inst $other
+  return [list $inst $master]
+}
+
 # Driver pins of each path under the target, the largest stage delay first and the launching register last. Path
 # ends go stale at the first swap, so they are read out before any.
 proc failing_paths {delay target} {
@@ -73,14 +86,15 @@ proc touch_up {delay} {
     foreach drivers $paths {
       foreach name $drivers {
         set pin [get_pins $name]
-        set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
-        set master [[$inst getMaster] getName]
-        set other [other_vt $master $step]
-        if {$other eq "" || ($delay eq "max" && [regexp {^(SDF|DFF|DHL|DLL|ICG|ASYNC)} $master])} {
+        if {$delay eq "max" && [regexp {^(SDF|DFF|DHL|DLL|ICG|ASYNC)} [get_property [get_cells -of_objects $pin] ref_name]]} {
           continue
         }
         set before [get_property $pin slack_max]
-        swap $inst $other
+        set stepped [step_vt $pin $step]
+        if {![llength $stepped]} {
+          continue
+        }
+        lassign $stepped inst master
         if {$delay eq "min"} {
           set kept [expr {[get_property $pin slack_max] >= $setup_margin}]
         } else {
@@ -123,13 +137,11 @@ proc mend_slew {} {
   set swaps 0
   foreach name [dict keys $drivers] {
     set pin [get_pins $name]
-    set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
-    set master [[$inst getMaster] getName]
-    set faster [other_vt $master 1]
-    if {$faster eq ""} {
+    set stepped [step_vt $pin 1]
+    if {![llength $stepped]} {
       continue
     }
-    swap $inst $faster
+    lassign $stepped inst master
     if {[get_property $pin slack_min] < $hold_margin} {
       swap $inst $master
       continue
@@ -144,7 +156,8 @@ proc mend_slew {} {
 # register later than the bound less 5 ps moves to a faster Vt, and its parent after it if needed, while setup and
 # hold at the leaf's registers keep their margins. Late arrivals at SS are compared, which overstates the midway
 # figure by the 5% derate.
-set port_skew_bound 46.9
+source $::env(FLOW_DIR)/registers.tcl
+set port_skew_bound [expr {0.05 * [get_property [get_clocks clk] period]}]
 proc clock_pin_arrival {pin} {
   return [get_property $pin arrival_max_rise]
 }
@@ -155,34 +168,14 @@ proc clock_driver {pin} {
 
 proc mend_port_clocks {} {
   global port_skew_bound setup_margin hold_margin
-  set clock_pins {}
-  foreach pin [all_registers -edge_triggered -clock_pins] {
-    if {[string match *_ASAP7_75t_* [get_property [get_cells -of_objects $pin] ref_name]]} {
-      dict set clock_pins [get_full_name [get_cells -of_objects $pin]] $pin
-    }
-  }
-  set inputs {}
-  foreach port [all_inputs] {
-    if {![sta::is_clock_src [sta::get_port_pin $port]] && [get_full_name $port] ni {rst_n scan_en}} {
-      lappend inputs $port
-    }
-  }
-  set port_registers {}
-  foreach pin [concat [get_fanout -from $inputs -endpoints_only -flat] \
-                 [get_fanin -to [all_outputs] -startpoints_only -flat]] {
-    if {![sta::Pin_is_top_level_port $pin]} {
-      set name [get_full_name [get_cells -of_objects $pin]]
-      if {[dict exists $clock_pins $name]} {
-        dict set port_registers $name 1
-      }
-    }
-  }
+  set clock_pins [register_clock_pins]
+  set port_registers [port_registers $clock_pins]
   set swaps 0
   for {set round 0} {$round < 2} {incr round} {
     set arrivals [lmap pin [dict values $clock_pins] {clock_pin_arrival $pin}]
     set mean [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
     set buffers {}
-    foreach name [dict keys $port_registers] {
+    foreach name $port_registers {
       set pin [dict get $clock_pins $name]
       if {[clock_pin_arrival $pin] - $mean > $port_skew_bound - 5} {
         set output [clock_driver $pin]
@@ -194,13 +187,11 @@ proc mend_port_clocks {} {
     }
     puts "port clocks, round $round: mean [format %.1f $mean] ps, [dict size $buffers] clock buffers to speed up"
     dict for {name output} $buffers {
-      set buffer [sta::sta_to_db_inst [get_cells -of_objects $output]]
-      set master [[$buffer getMaster] getName]
-      set faster [other_vt $master 1]
-      if {$faster eq ""} {
+      set stepped [step_vt $output 1]
+      if {![llength $stepped]} {
         continue
       }
-      swap $buffer $faster
+      lassign $stepped buffer master
       set kept 1
       foreach cell [get_cells -of_objects [get_pins -of_objects [get_nets -of_objects $output] -filter "direction == input"]] {
         foreach pin [get_pins -of_objects $cell] {

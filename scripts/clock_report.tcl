@@ -62,14 +62,6 @@ foreach partition $::env(PARTITIONS) {
 # CHECKPOINT
 read_db [require $::env(INPUT)]
 set block [ord::get_db_block]
-set blocks {}
-foreach lib [[ord::get_db] getLibs] {
-  foreach master [$lib getMasters] {
-    if {[$master isBlock]} {
-      lappend blocks [$master getName]
-    }
-  }
-}
 
 # PARASITICS
 # A routed database is extracted. Before routing the wires are estimated from placement, the clock's on M5 as in
@@ -103,14 +95,8 @@ read_sdc $::env(ROOT)/constraints/$level.sdc
 set_propagated_clock [all_clocks]
 
 # REGISTERS
-# Macros have clock pins of their own and are left out, as are clock gates, which all_registers does not return.
-set arrivals {}
-foreach pin [all_registers -edge_triggered -clock_pins] {
-  set instance [get_cells -of_objects $pin]
-  if {[get_property $instance ref_name] ni $blocks} {
-    dict set arrivals [get_full_name $instance] $pin
-  }
-}
+source $::env(ROOT)/flow/registers.tcl
+set arrivals [register_clock_pins]
 if {![dict size $arrivals]} {
   error "$level has no register"
 }
@@ -156,19 +142,7 @@ proc registers_of {pins} {
   return [dict keys $found]
 }
 
-# PORT REGISTERS
-# The clock, the reset and the scan enable are left out. The reset enters through its own synchronizer, and the
-# enable reaches every scan flop.
-set skipped {rst_n scan_en}
-set inputs {}
-foreach port [all_inputs] {
-  if {![sta::is_clock_src [sta::get_port_pin $port]] && [get_full_name $port] ni $skipped} {
-    lappend inputs $port
-  }
-}
-set port_registers [registers_of [concat \
-  [get_fanout -from $inputs -endpoints_only -flat] \
-  [get_fanin -to [all_outputs] -startpoints_only -flat]]]
+set port_registers [port_registers $arrivals]
 
 # ARRIVALS
 set times {}

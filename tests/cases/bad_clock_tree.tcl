@@ -1,6 +1,11 @@
 # Moves the registers of one clock tree leaf onto the clock port's net, as if that branch had never been built.
+# Only flops count, since the report leaves macros and clock gates out.
 read_db $::env(INPUT)
 set block [ord::get_db_block]
+
+proc register_clock {iterm} {
+  return [expr {[$iterm isClocked] && [regexp {^(SDF|DFF|ASYNC_DFF)} [[[$iterm getInst] getMaster] getName]]}]
+}
 
 set root [[$block findBTerm clk] getNet]
 set leaf ""
@@ -13,7 +18,7 @@ foreach net [$block getNets] {
     continue
   }
   foreach iterm [$net getITerms] {
-    if {[$iterm isClocked]} {
+    if {[register_clock $iterm]} {
       set leaf $net
       break
     }
@@ -28,7 +33,7 @@ if {$leaf eq ""} {
 
 set moved 0
 foreach iterm [$leaf getITerms] {
-  if {[$iterm isClocked]} {
+  if {[register_clock $iterm]} {
     $iterm disconnect
     $iterm connect $root
     incr moved
