@@ -165,5 +165,20 @@ What stays open or was not done
   for N). The placed databases that the back end had read were put back
   from run 10's folder. A later ``make`` in this folder will rebuild the
   back end of every level.
+* The touch-up's slew and port-clock steps mend, after routing, what the
+  clock tree and electrical repair left: the top's leaf of 56 um and 108.7 ps
+  is still there, only driven by faster buffers. The tree itself (leaf span
+  along the strip, port registers near the mean) has not been redesigned,
+  and the port skew at the top's FF corner passes by 1.7 ps.
+* Commit ``3945f69``, after the sign-off runs, puts the register and
+  port-register definitions of the clock report and the touch-up in one file
+  (``flow/registers.tcl``). It was checked by running the touch-up again on
+  the tile's and the top's ECO databases, which gave byte-identical swap
+  lists and equal timing, and the clock report on every level, which gave the
+  same reports. No level was rebuilt with it.
+* ``make clock-report-fails`` passed the broken tile of run 11: its bad input
+  had moved a clock gate's pin, which the report does not count, and not a
+  leaf of flops. The bad input now moves a leaf of 7 flops, and the report
+  fails it, as it must.
 * The release run (``make signoff`` and ``make handoff`` from an empty build
   folder) was not made.
