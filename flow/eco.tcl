@@ -94,8 +94,14 @@ global_route -start_incremental -allow_congestion
 mode shift
 # The delay cells are barred from electrical repair, which took an HB1 as a repeater on the top's broadcast (615 ps of
 # slew at SS, run 09); hold repair gets them back.
+# The slew margin is in percent of the 320 ps limit. The route below lays every wire again, which changes a long net's
+# neighbours but not its length: on the top of run 12 a 171 um load-bus net from a BUFx3 kept its resistance and
+# went from 28.8 to 37.0 fF, and its far-end slew at SS from 236 to 336 ps (42% up). The top's buses run 100 to
+# 380 um between stations, so the top repairs every net over 320 / 1.42 = 225 ps, a margin of 30%. The partitions'
+# nets are at most a tile's height, and their worst slew after the route was 269 and 270 ps (run 12).
+set slew_margin [dict get {knn_tile 15 knn_selector 15 knn_top 30} $level]
 set_dont_use $delay_cells
-repair_design -slew_margin 15 -cap_margin 10
+repair_design -slew_margin $slew_margin -cap_margin 10
 unset_dont_use $delay_cells
 repair_timing -hold -setup_margin 5 -hold_margin $hold_margin -verbose
 mode func
