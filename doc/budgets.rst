@@ -69,8 +69,8 @@ a minimum of 0 ps, which every register output meets.
 The 10 ps allowance holds only while the port registers of every level sit
 within 10 ps of that level's mean clock arrival. Sign-off allows 30 ps, so the
 clock report's port offset is read against this figure, and flat timing across
-the levels checks the sum. In run 11 the tile's port registers reached 15.7 ps
-and the selector's 13.6 ps before their means at FF, so the allowance is not
+the levels checks the sum. In run 12 the tile's port registers reached 16.5 ps
+and the selector's 13.5 ps before their means at FF, so the allowance is not
 yet held by the clock tree, while flat timing held with 6.1 ps of hold slack.
 
 Budget table

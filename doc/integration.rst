@@ -40,8 +40,8 @@ Scan
   invert its data. ``make scan-sim`` shifts every chain of each placed level
   and ``make scan-sim-routed`` of each routed level, and both write the table
   below. The figures are from the placed databases of the frozen RTL, commit
-  ``2652486`` (run 06), and the routed databases of run 11 gave the same
-  lengths and inversions, with every chain passing.
+  ``2652486`` (run 06), and the routed databases of runs 11 and 12 gave the
+  same lengths and inversions, with every chain passing.
 
   =======  =======  =========  =====================
   chain    flops    inverting  through
@@ -138,12 +138,15 @@ that rests on those views is therefore an estimate, at every corner:
 Runs
 ~~~~
 
-In run 11 ``make handoff-views`` wrote every view from the signed-off
-levels (all three SIGNOFF PASS), one session a corner, and ``make
-check-pin-order``, ``bus-plan``, ``clock-report``, ``flat-timing``,
-``plan-checks``, ``scan-sim-routed`` and ``latency-netlist`` passed on them.
-They were run one by one, not as ``make handoff``, which would first have
-rebuilt every level (the run record says why).
+In run 12, the release run, ``make handoff`` ran on a clean checkout from an
+empty build folder: it rebuilt and signed off every level (all three SIGNOFF
+PASS in its second pass), wrote every view with ``make handoff-views``, one
+session a corner, and ran ``check-pin-order``, ``clock-report``,
+``flat-timing``, ``bus-plan``, ``plan-checks``, ``scan-sim-routed`` and
+``latency-netlist``, which all passed (``runs/12_release.rst``).
+
+In run 11 the same views and checks were run one target at a time on the
+signed-off levels of that run.
 
 Before that, the views of every level were written by ``make handoff-views`` with
 ``HANDOFF_SOURCE`` set to a build in which the partitions and the top had gone

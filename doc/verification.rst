@@ -137,7 +137,8 @@ run                        result
                            reports tile 1's stages 1 and 2 in the same cycle.
 =========================  ===================================================================
 
-The routed netlists (``6_final``) have not been run yet.
+On the routed netlists (``6_final``) of runs 11 and 12 ``make latency-netlist``
+gave the same figures and ``LATENCY NETLIST PASS``.
 
 Mutants
 -------
@@ -175,6 +176,27 @@ in ingress                                      the parser waits for a header wi
 104, ``stage_valid`` stuck at 1 as a PE's       set aside by the tool. The accumulator-hold check sees
 accumulate enable                               it in the own benches (``make internal-checks-fails``).
 ==============================================  ===========================================================
+
+The partitions' own runs draw their own mutants. In run 12's sign-off runs
+the tile caught 27 of 30 and 19 of 20 in control logic, and the selector 29 of
+30 and 16 of 20, both above the bars, and these survived:
+
+=========  ==================================================================================
+level      surviving mutants (the tool's numbers and its descriptions in short)
+=========  ==================================================================================
+tile       0, a constant bit inverted in ``sum_address < TILE_ROWS`` (``knn_distance``);
+           23, ``push_valid`` stuck at 1 in a row-store entry's clock-gate enable;
+           28, ``stage_valid[7]`` of the array stuck at 1;
+           106 (control), ``rst_n_q`` stuck at 1 in the reset of ``norm_pending_q``
+selector   1, ``kth_valid_q`` loaded with 0 in one merge unit;
+           93 (control), ``read_position < active_k_q`` stuck at 1 for ``merge_read``;
+           95 (control), ``issue_start`` stuck at 0 for ``near_address_q`` (``knn_fetch``);
+           100 (control), bit 2 of ``shift_count_q``'s cleared value inverted (``knn_readout``);
+           102 (control), bit 1 of ``issuing_q``'s cleared value inverted for ``issue_column_q``
+=========  ==================================================================================
+
+None of these has a better test or a written proof yet. They are listed as
+``partition_mutants`` in ``signoff/pending``.
 
 **Proof for mutant 19.** With ``~clk`` at its CLK pin, the clock gate's latch
 is open while ``clk`` is high and closes at the falling edge. The staging

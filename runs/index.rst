@@ -193,8 +193,19 @@ hold is unrepaired. Area is the standard-cell area of the level, macros aside.
      - 0; DRC clean at every level
      - 3,006; 4,957; 2,432
 
+   * - 12
+     - every level, release run
+     - ``eab0d0a``, then ``79ddef7``
+     - clean checkout to GDS and sign-off; first pass top SIGNOFF FAIL (slew 321.3 ps); second pass every level SIGNOFF PASS
+     - +14.1 (tile); +7.5 (selector); +13.5 (top)
+     - 0; 0; 0
+     - +10.0; +5.6; +10.1 (FF)
+     - 0; 0; 0
+     - 0; DRC clean at every level
+     - 3,003; 4,957; 2,445
+
 Records: ``01_columns.rst``, ``02_selector_fanout.rst``, ``03_placement.rst``,
 ``04_partition_back_end.rst``, ``05_selector_on_track.rst``,
-``06_first_full_pass.rst``, ``07_top_routed.rst``, ``08_partial_rebuild.rst``, ``09_budgets_and_eco.rst``, ``10_power_grid.rst``, ``11_touch_up.rst``. The sign-off command's main
+``06_first_full_pass.rst``, ``07_top_routed.rst``, ``08_partial_rebuild.rst``, ``09_budgets_and_eco.rst``, ``10_power_grid.rst``, ``11_touch_up.rst``, ``12_release.rst``. The sign-off command's main
 figures of each level are kept in ``signoff.csv``, which ``signoff run
 --record`` writes.

@@ -11,19 +11,20 @@ as a top, `knn_top`, with two kinds of hardened partition: four distance tiles
 ![Tile after routing](runs/knn_tile_final.png)
 ![Selector after routing](runs/knn_selector_final.png)
 
-**Status: every level signed off (SIGNOFF PASS) in run 11; release 1.0 not
-yet made.** Run 11 rebuilt every level on the derived power grid with the
-ECO stage and a new touch-up stage in the chain (`runs/11_touch_up.rst`).
-The tile, the selector and the top each give SIGNOFF PASS: setup +9.8,
-+7.5 and +11.0 ps at SS, hold +10.0, +5.6 and +10.0 ps at FF, static IR drop
-0.37%, 0.47% and 1.83%. Flat timing across the levels holds in both modes.
-The partitions were signed off with the touch-up of commit `9ea024f`; the
-top with that of `757d8ad`, which adds two steps that would also swap 8
-clock buffers in the selector, and that selector was not signed off. The
-open rows left in `signoff/pending` are the locked cell-count limits and the
-clock balance of the top's registers facing tile 0, which flat timing
-absorbs. The release run, `make signoff` and `make handoff` from an empty
-build folder, has not been made.
+**Status: release 1.0, every level signed off (SIGNOFF PASS) in run 12,
+the release run.** Run 12 rebuilt every level from an empty build folder on
+a clean checkout (`runs/12_release.rst`; release note in
+`doc/release-1.0.rst`). Its first pass failed the top on one load-bus pin
+(321.3 ps of slew against 320); commit `79ddef7` gave the top's ECO a larger
+slew margin, and the second pass in the same folder rebuilt the ECO
+stages and, on the top, the stages after them. The tile, the selector and the top each give SIGNOFF PASS: setup
++14.1, +7.5 and +13.5 ps at SS, hold +10.0, +5.6 and +10.1 ps at FF, static
+IR drop 0.37%, 0.47% and 1.83%. Flat timing across the levels holds in both
+modes. Four rows stay open in `signoff/pending`, all of them the project's
+own: the locked cell-count limits, the clock balance of the top's registers
+facing tile 0, five partition inputs whose slew at the top exceeds 320 ps
+where neither sign-off nor repair can see it (a reset and two scan inputs),
+and nine mutants that survive in the partitions' benches.
 
 ## RTL freeze
 
@@ -36,15 +37,15 @@ Since the freeze, the commit after run 07's record holds the RTL's assertions
 off until a module's reset has been asserted on five edges in a row, in
 simulation only, because the sign-off command's gate-level runs stopped at
 cycle 0 at every level. Synthesis no longer sees three empty `always` blocks,
-which changes the tile's netlist by three buffers. Runs 09 to 11 are built
+which changes the tile's netlist by three buffers. Runs 09 to 12 are built
 from this RTL.
 
 ## Targets and results
 
-Figures from the runs named; records are in `runs/`. Run 11 rebuilt every
-level from the RTL of commit `2652486` (with the simulation-only assertion
-guard above) with the flow of commit `9ea024f`, and the top's last stages
-with that of `757d8ad`, as its record says.
+Figures from the runs named; records are in `runs/`. Run 12, the release
+run, rebuilt every level from the RTL of commit `2652486` (with the
+simulation-only assertion guard above) with the flow of commit `79ddef7`, as
+its record says.
 
 | target | limit | measured | run |
 |---|---|---|---|
@@ -52,27 +53,27 @@ with that of `757d8ad`, as its record says.
 | query broadcast, bank read to first array row | equal, at most 6 cycles | 4, 4, 4, 4 | `make latency`, commit `2652486` |
 | row fetch, request to data at the selector | at most 8 cycles | 6, 4, 4, 6 (tiles 0 to 3) | `make latency`, commit `2652486` |
 | accept-or-drop compare | one cycle | 1 | `make latency`, commit `2652486` |
-| latencies on the routed netlists | equal to the RTL's | broadcast 4, 4, 4, 4 and fetch 6, 4, 4, 6, equal | run 11, `make latency-netlist` |
+| latencies on the routed netlists | equal to the RTL's | broadcast 4, 4, 4, 4 and fetch 6, 4, 4, 6, equal | run 12, `make latency-netlist` |
 | logic cells after synthesis | about 19,000 / 21,000 / 12,000 | tile 15,632, selector 29,608, top 12,260 | run 06 |
-| die area | at most 19,575 / 11,855 / 121,600 um2 | 19,561 / 11,845 / 121,535 um2 | run 11 sign-off runs |
-| utilization at the floorplan | 54% tile, 52% selector | 54.0%, 52.0% | runs 09 to 11, `2_floorplan.area` |
-| SLVT share | at most 35% of cells | tile 0.6%, selector 0.8%, top 0.7% (routed) | run 11, `make check-vt-final` |
-| RTL coverage by the bench | 90% of lines and branches | 100% of lines and branches (tile); selector 100% and 99.2%; top bench 99.75% and 99.39% | run 06 sign-off runs |
-| mutants caught | the sign-off bars | check passes at every level; 1 survivor at the top, proved harmless in `doc/verification.rst` | run 11 sign-off runs |
-| scan shift, every chain | pattern out after the chain length | all 12 chains of the three routed levels pass (lengths in `doc/integration.rst`) | run 11, `make scan-sim-routed` |
+| die area | at most 19,575 / 11,855 / 121,600 um2 | 19,561 / 11,845 / 121,535 um2 | run 12 sign-off runs |
+| utilization at the floorplan | 54% tile, 52% selector | 54.0%, 52.0% | runs 09 to 12, `2_floorplan.area` |
+| SLVT share | at most 35% of cells | tile 0.6%, selector 0.8%, top 0.7% (routed) | run 12, `make check-vt-final` |
+| RTL coverage by the bench | 90% of lines and branches | tile 100% of lines and branches; selector 100% and 99.2%; top bench 99.75% and 99.40% | run 12 sign-off runs |
+| mutants caught | the sign-off bars | check passes at every level: tile 27 of 30 and 19 of 20 in control logic, selector 29 of 30 and 16 of 20, top 29 of 30 and 20 of 20; the top's survivor is proved harmless in `doc/verification.rst`, the partitions' nine survivors are open (`signoff/pending`) | run 12 sign-off runs |
+| scan shift, every chain | pattern out after the chain length | all 12 chains of the three routed levels pass (lengths in `doc/integration.rst`) | run 12, `make scan-sim-routed` |
 | control outputs after reset, four-state | none unknown | 33 signals known | `make reset-x`, commit `2652486` |
-| setup at SS, extracted, mode func | no negative slack | tile +9.8 ps, selector +7.5 ps, top +11.0 ps | run 11 sign-off runs |
-| hold at FF, extracted | no negative slack | tile +10.0 ps, selector +5.6 ps, top +10.0 ps | run 11 sign-off runs |
-| clock-pin slew at TT | at most 60 ps | tile 54.3 ps, selector 59.3 ps, top 54.1 ps | run 11 sign-off runs |
-| data slew and capacitance | Liberty's and the SDC's limits | passes at every level; worst slew at SS 274, 270 and 309.5 ps against 320 | run 11 sign-off runs |
-| static IR drop | 2.25% top, 0.75% per partition | tile 0.37%, selector 0.47%, top 1.83% (VSS; VDD 1.15%) | run 11 sign-off runs |
-| router violations | none | 0 at every level | run 11 sign-off runs |
-| DRC and LVS | clean (ASAP7: no class beyond a stock block's) | both pass at every level | run 11 sign-off runs |
-| flat timing across the levels, both modes | no negative slack | func: +7.5 ps setup at SS, +6.1 ps hold at FF; shift: +6.1 ps hold at FF | run 11, `make flat-timing` |
-| south-edge pin order of the routed top | the router's order | all 417 pins in order | run 11, `make check-pin-order` |
-| bus plan of the routed top | latencies as specified | 20 buses traced; broadcast 4 at every tile, fetch 6, 4, 4, 6 | run 11, `make bus-plan` |
-| clock arrival at port registers | within the 10 ps that the port budgets allow | tile up to 15.7 ps and selector up to 13.6 ps early at FF; top registers facing tile 0 24.4 ps late at SS; sign-off's port skew passes at every level (top 45.2 ps at FF against 46.9) | run 11, `make clock-report` |
-| sign-off verdict | SIGNOFF PASS | tile, selector and top PASS | run 11 |
+| setup at SS, extracted, mode func | no negative slack | tile +14.1 ps, selector +7.5 ps, top +13.5 ps | run 12 sign-off runs |
+| hold at FF, extracted | no negative slack | tile +10.0 ps, selector +5.6 ps, top +10.1 ps | run 12 sign-off runs |
+| clock-pin slew at TT | at most 60 ps | tile 50.7 ps, selector 59.3 ps, top 53.7 ps | run 12 sign-off runs |
+| data slew and capacitance | Liberty's and the SDC's limits | passes at every level; worst slew at SS 268.7, 270.2 and 264.7 ps against 320; at the top five partition inputs read 327 to 438 ps, which no check judges (`signoff/pending`) | run 12 sign-off runs; the partition inputs by a probe |
+| static IR drop | 2.25% top, 0.75% per partition | tile 0.37%, selector 0.47%, top 1.83% (VSS; VDD 1.15%) | run 12 sign-off runs |
+| router violations | none | 0 at every level | run 12 sign-off runs |
+| DRC and LVS | clean (ASAP7: no class beyond a stock block's) | both pass at every level | run 12 sign-off runs |
+| flat timing across the levels, both modes | no negative slack | func: +7.5 ps setup at SS, +6.1 ps hold at FF; shift: +6.1 ps hold at FF | run 12, `make flat-timing` |
+| south-edge pin order of the routed top | the router's order | all 417 pins in order | run 12, `make check-pin-order` |
+| bus plan of the routed top | latencies as specified | 20 buses traced; broadcast 4 at every tile, fetch 6, 4, 4, 6 | run 12, `make bus-plan` |
+| clock arrival at port registers | within the 10 ps that the port budgets allow | tile up to 16.5 ps and selector up to 13.5 ps early at FF; top registers facing tile 0 26.5 ps late at SS; sign-off's port skew passes at every level (top 44.0 ps at FF against 46.9) | run 12, `make clock-report` |
+| sign-off verdict | SIGNOFF PASS | tile, selector and top PASS | run 12 (second pass) |
 
 ## Building and testing
 
@@ -150,5 +151,5 @@ Other targets:
 | `flow/` | the Yosys and OpenROAD scripts, one per stage, and each level's settings |
 | `scripts/` | the project's own checks and reports, and small flow scripts |
 | `signoff/` | sign-off configuration, locked limits and open items |
-| `doc/` | specification, interface, budgets, floorplan, design review, verification, integration |
+| `doc/` | specification, interface, budgets, floorplan, design review, verification, integration, release note |
 | `runs/` | the run table, run records, `signoff.csv` and layout pictures |
