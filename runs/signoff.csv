@@ -7,35 +7,35 @@ knn_selector,excepted_endpoints,0
 knn_selector,exceptions,1
 knn_selector,hold_slack_ns,0.00562
 knn_selector,period_ns,0.938
-knn_selector,power_mw,65.9831
+knn_selector,power_mw,65.984
 knn_selector,setup_slack_ns,0.007493
 knn_selector,synth_cells,32139
 knn_selector,timed_endpoints,30289
 knn_selector,wire_length_um,232259
 knn_tile,bench_block_cycles,8192
-knn_tile,cell_area_um2,3005.52
+knn_tile,cell_area_um2,3002.81
 knn_tile,core_area_um2,19232.4
 knn_tile,die_area_um2,19560.8
 knn_tile,excepted_endpoints,0
 knn_tile,exceptions,1
-knn_tile,hold_slack_ns,0.01004
+knn_tile,hold_slack_ns,0.010021
 knn_tile,period_ns,0.938
-knn_tile,power_mw,49.8156
-knn_tile,setup_slack_ns,0.009756
+knn_tile,power_mw,49.8138
+knn_tile,setup_slack_ns,0.014121
 knn_tile,synth_cells,16333
 knn_tile,timed_endpoints,19315
-knn_tile,wire_length_um,203224
+knn_tile,wire_length_um,203242
 knn_top,bench_block_cycles,8192
-knn_top,cell_area_um2,2431.77
+knn_top,cell_area_um2,2445.36
 knn_top,core_area_um2,120716
 knn_top,die_area_um2,121535
 knn_top,excepted_endpoints,24
 knn_top,exceptions,3
-knn_top,hold_slack_ns,0.010015
+knn_top,hold_slack_ns,0.010054
 knn_top,multicycles,3
 knn_top,period_ns,0.938
-knn_top,power_mw,283.165
-knn_top,setup_slack_ns,0.011016
+knn_top,power_mw,283.173
+knn_top,setup_slack_ns,0.013547
 knn_top,synth_cells,13055
 knn_top,timed_endpoints,22271
-knn_top,wire_length_um,242926
+knn_top,wire_length_um,242741
