@@ -1,7 +1,7 @@
 Release 1.0
 ===========
 
-Release 1.0 of Dubreka-KNN is tagged ``v1.0``. Its figures come from run 12
+Release 1.0 of Dubreka-KNN is tagged ``v1.0``, on commit ``66c2329``. Its figures come from run 12
 (``runs/12_release.rst``), which built every level from a clean checkout:
 first at commit ``eab0d0a``, then, after one fix, at commit ``79ddef7``. The
 files that build the design are those of ``79ddef7``. The tagged commit adds
@@ -52,3 +52,10 @@ The rows of ``signoff/pending``, all of them the project's own:
 The clock tree is the builder's, mended after routing by Vt swaps, and the
 top's port skew at FF passes by 2.9 ps. Figures on paths through the SRAM
 macros rest on their typical-only timing views and are estimates.
+
+After the release
+-----------------
+
+The commit that names the tagged commit here also makes ``make signoff``
+stop on any verdict other than PASS or OPEN; in run 12's first pass it had
+printed the top's FAIL and gone on.

@@ -99,11 +99,12 @@ bump-sources: $(BUILD)/knn_top/4_pdn.odb
 # views for chip integration (build/handoff), the south-edge pin order and the project's own reports on the
 # signed-off layout.
 .PHONY: signoff handoff
+# A level whose verdict is neither PASS nor OPEN stops the target, and handoff with it.
 signoff: signoff-tile signoff-selector signoff-top
-	@for level in knn_tile knn_selector knn_top; do \
-		$(PYTHON) -c 'import json, sys; print(sys.argv[2], json.load(open(sys.argv[1]))["verdict"])' \
-			$(BUILD)/signoff/$$level/report.json $$level; \
-	done
+	@status=0; for level in knn_tile knn_selector knn_top; do \
+		$(PYTHON) -c 'import json, sys; v = json.load(open(sys.argv[1]))["verdict"]; print(sys.argv[2], v); \
+			sys.exit(v not in ("PASS", "OPEN"))' $(BUILD)/signoff/$$level/report.json $$level || status=1; \
+	done; exit $$status
 
 handoff: signoff
 	@status=0; for target in handoff-views check-pin-order clock-report flat-timing bus-plan plan-checks scan-sim-routed \
