@@ -5,8 +5,10 @@ Release 1.0 of Dubreka-KNN is tagged ``v1.0``, on commit ``66c2329``. Its figure
 (``runs/12_release.rst``), which built every level from a clean checkout:
 first at commit ``eab0d0a``, then, after one fix, at commit ``79ddef7``. The
 files that build the design are those of ``79ddef7``. The tagged commit adds
-only the run's record, the README's figures, this note, ``signoff/pending``,
-``runs/signoff.csv`` and the layout pictures.
+only documents and records: the run's record, the README's figures, the
+run 12 figures in the budgets, integration and verification documents, this
+note, ``signoff/pending``, ``runs/signoff.csv`` and the layout pictures
+(``git diff --stat 79ddef7 v1.0``).
 
 What is signed off
 ------------------
