@@ -249,6 +249,7 @@ if {$changed > 0} {
       error "ECO route failed: $message on nets already released"
     }
     incr access_nets $freed
+    set released [dict merge $released $nets]
     puts "pins without access point: $freed nets released, route again"
   }
 }
@@ -290,9 +291,21 @@ write_db $::env(OUTPUT)
 read_extracted 6_4_eco_after
 reports 6_4_eco
 set slews_after [route_point $route_report after_route]
-set growth {0 none 0 0}
+
+# Repair saw a released net without wires, so slew growth is taken only on the nets that kept theirs, and the released
+# nets are judged by their slew after the route. Timing names escape the brackets of database names.
+set released_pins {}
+dict for {name net} $released {
+  foreach iterm [$net getITerms] {
+    dict set released_pins [string map {[ \\[ ] \\]} [[$iterm getInst] getName]]/[[$iterm getMTerm] getName] 1
+  }
+}
+set growth {1 none 0 0}
+set released_slews {}
 dict for {pin slew} $slews_after {
-  if {$slew > 100 && [dict exists $slews_before $pin]} {
+  if {[dict exists $released_pins $pin]} {
+    dict set released_slews $pin $slew
+  } elseif {$slew > 100 && [dict exists $slews_before $pin]} {
     set ratio [expr {$slew / [dict get $slews_before $pin]}]
     if {$ratio > [lindex $growth 0]} {
       set growth [list $ratio $pin [dict get $slews_before $pin] $slew]
@@ -300,5 +313,7 @@ dict for {pin slew} $slews_after {
   }
 }
 lassign $growth ratio pin from to
-puts $route_report "slew_growth_percent [format %.1f [expr {100 * ($ratio - 1)}]] $pin [format %.1f $from] [format %.1f $to]"
+puts $route_report "kept_slew_growth_percent [format %.1f [expr {100 * ($ratio - 1)}]] $pin [format %.1f $from] [format %.1f $to]"
+lassign [worst_slew $released_slews] slew pin
+puts $route_report "released_worst_slew_ps [format %.1f $slew] $pin"
 close $route_report
