@@ -95,8 +95,11 @@ global_route -start_incremental -allow_congestion
 mode shift
 # The delay cells are barred from electrical repair, which took an HB1 as a repeater on the top's broadcast (615 ps of
 # slew at SS, run 09); hold repair gets them back.
-# The slew margin is in percent of the 320 ps limit.
-set slew_margin 15
+# The slew margin is in percent of the 320 ps limit. Nets that keep their wires still gain slew across the ECO: from the
+# input to the routed output of run 12's databases, the worst such pin over 160 ps rose 0.3% on the tile, 8.4% on
+# the selector and 29% on the top (a station's D pin, 197 to 254 ps). A net repaired to 320 / 1.29 = 248 ps stays
+# under the limit, so every level takes a margin of 25%.
+set slew_margin 25
 set_dont_use $delay_cells
 repair_design -slew_margin $slew_margin -cap_margin 10
 unset_dont_use $delay_cells
@@ -293,11 +296,11 @@ reports 6_4_eco
 set slews_after [route_point $route_report after_route]
 
 # Repair saw a released net without wires, so slew growth is taken only on the nets that kept theirs, and the released
-# nets are judged by their slew after the route. Timing names escape the brackets of database names.
+# nets are judged by their slew after the route.
 set released_pins {}
 dict for {name net} $released {
   foreach iterm [$net getITerms] {
-    dict set released_pins [string map {[ \\[ ] \\]} [[$iterm getInst] getName]]/[[$iterm getMTerm] getName] 1
+    dict set released_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName] 1
   }
 }
 set growth {1 none 0 0}
