@@ -26,3 +26,55 @@ while {[gets $order line] >= 0} {
   place_row south $names $start $pitch
 }
 close $order
+
+# SCAN INPUT REPEATERS
+# The scan inputs of the partitions enter at the die's corners, up to 260 um from their pins. Each such net gets
+# repeaters at a fixed pitch along the strip's bottom rows, then runs north to the pin, so that no segment relies on
+# repair alone. They are kept from repair and stay FIRM through global placement.
+set repeater_pitch 80.0
+set repeater_master [[ord::get_db] findMaster BUFx4f_ASAP7_75t_L]
+set row_height 0.27
+set site_width 0.054
+set core [$block getCoreArea]
+set core_left [ord::dbu_to_microns [$core xMin]]
+set repeater_y [expr {[ord::dbu_to_microns [$core yMin]] + 8 * $row_height}]
+set row_orient {}
+foreach row [$block getRows] {
+  dict set row_orient [[$row getBBox] yMin] [$row getOrient]
+}
+set repeaters 0
+foreach bterm [$block getBTerms] {
+  if {![string match {scan_in*} [$bterm getName]]} {
+    continue
+  }
+  set net [$bterm getNet]
+  set pins [lmap iterm [$net getITerms] {expr {[[[$iterm getInst] getMaster] isBlock] ? $iterm : [continue]}}]
+  if {[llength $pins] != 1} {
+    continue
+  }
+  set pin [lindex $pins 0]
+  lassign [$bterm getFirstPinLocation] found port_x port_y
+  set port_x [ord::dbu_to_microns $port_x]
+  set pin_x [ord::dbu_to_microns [[$pin getBBox] xMin]]
+  set span [expr {abs($pin_x - $port_x)}]
+  set count [expr {int(ceil($span / $repeater_pitch)) - 1}]
+  set step [expr {($pin_x - $port_x) / ($count + 1)}]
+  for {set index 1} {$index <= $count + 1 && $span > $repeater_pitch / 2} {incr index} {
+    set x [expr {$port_x + $index * $step}]
+    set x [expr {$core_left + round(($x - $core_left) / $site_width) * $site_width}]
+    set name "scan_repeater_[string map {[ _ ] {}} [$bterm getName]]_$index"
+    set buffer [odb::dbInst_create $block $repeater_master $name]
+    set output [odb::dbNet_create $block ${name}_net]
+    [$buffer findITerm A] connect [$pin getNet]
+    $pin disconnect
+    [$buffer findITerm Y] connect $output
+    $pin connect $output
+    set y [ord::microns_to_dbu $repeater_y]
+    $buffer setOrient [dict get $row_orient $y]
+    $buffer setLocation [ord::microns_to_dbu $x] $y
+    $buffer setPlacementStatus FIRM
+    $buffer setDoNotTouch 1
+    incr repeaters
+  }
+}
+puts "Scan input repeaters: $repeaters"

@@ -71,3 +71,39 @@ foreach tile {0 1 2 3} {
   }
   puts "Stations of u_tile$tile: [llength $flops] flops in $rows rows under [format %.2f $west] to [format %.2f $east] um"
 }
+
+# PARTITION RESETS
+# Each partition's reset copy, with the inverter that it drives, is set under the partition's reset pin, so that the
+# pin's net stays a few microns long and only the copy's input crosses the strip, on a net that repair can see.
+proc reset_copy {pin} {
+  set cells {}
+  set net [$pin getNet]
+  for {set depth 0} {$depth < 3} {incr depth} {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+      break
+    }
+    set inst [$driver getInst]
+    lappend cells $inst
+    if {[string match DFF* [[$inst getMaster] getName]]} {
+      return $cells
+    }
+    set net [[lindex [lmap iterm [$inst getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}] 0] getNet]
+  }
+  error "no reset register within two cells of [[$pin getInst] getName]/rst_n"
+}
+
+foreach partition {u_tile0 u_tile1 u_tile2 u_tile3 u_selector} {
+  set pin [[$block findInst $partition] findITerm rst_n]
+  set target [ord::dbu_to_microns [[$pin getBBox] xMin]]
+  set row 3
+  foreach inst [reset_copy $pin] {
+    set x [expr {$core_left + ceil(($target - $core_left) / $site_width) * $site_width}]
+    set y [ord::microns_to_dbu [expr {$core_bottom + ($top_row - $row) * $row_height}]]
+    $inst setOrient [dict get $row_orient $y]
+    $inst setLocation [ord::microns_to_dbu $x] $y
+    $inst setPlacementStatus FIRM
+    puts "Reset of $partition: [$inst getName] at [format %.2f $x] um, row $row from the top"
+    incr row
+  }
+}
