@@ -85,3 +85,38 @@ flat-timing-fails:
 	@grep -q 'loaded nets are not annotated in full' $(FLAT_BAD)/gap.log && \
 		grep -q 'knn_selector/layout/final.v is missing' $(FLAT_BAD)/no_selector.log && \
 		echo "flat_timing failed the missing parasitics and the missing netlist, as it must"
+
+# PARTITION INPUTS
+# Slew at every partition input of the routed top at SS, on sign-off's parasitics, against the limit in the
+# partition's view and the kit's 320 ps.
+.PHONY: partition-pins partition-pins-fails
+PINS_RUN = LEVEL=knn_top INPUT=$(BUILD)/knn_top/$(CLOCK_DB) SPEF=$(SIGNOFF_DIR)/knn_top/parasitics/SS.spef \
+	ROOT=$(CURDIR) VIEWS=$(1) OUTPUT=$(2) MACROS="$(MACROS_knn_top)" PARTITIONS="$(PARTITIONS_knn_top)" \
+	openroad -no_init -exit -threads $(REPORTS_THREADS) scripts/partition_pins.tcl
+
+partition-pins:
+	@mkdir -p $(REPORTS_DIR)
+	@rm -f $(REPORTS_DIR)/partition_pins.txt
+	@$(call PINS_RUN,$(CURDIR)/$(BUILD),$(REPORTS_DIR)/partition_pins.txt) > $(REPORTS_DIR)/partition_pins.log 2>&1 || \
+		{ tail -5 $(REPORTS_DIR)/partition_pins.log; exit 1; }
+	@cat $(REPORTS_DIR)/partition_pins.txt
+
+# One copy of the views limits every input to 100 ps, another has no limits at all. Both runs must fail.
+PINS_BAD := $(BUILD)/tests/bad_pins
+
+partition-pins-fails:
+	@rm -rf $(PINS_BAD) && mkdir -p $(PINS_BAD)
+	@for partition in $(PARTITIONS_knn_top); do \
+		mkdir -p $(PINS_BAD)/tight/$$partition/final $(PINS_BAD)/bare/$$partition/final; \
+		sed 's/max_transition : .*;/max_transition : 100.0;/' $(BUILD)/$$partition/final/$${partition}_slow.lib \
+			> $(PINS_BAD)/tight/$$partition/final/$${partition}_slow.lib; \
+		grep -v 'max_transition' $(BUILD)/$$partition/final/$${partition}_slow.lib \
+			> $(PINS_BAD)/bare/$$partition/final/$${partition}_slow.lib; \
+	done
+	@if $(call PINS_RUN,$(CURDIR)/$(PINS_BAD)/tight,$(PINS_BAD)/tight.txt) > $(PINS_BAD)/tight.log 2>&1; then \
+		echo "partition_pins passed inputs over a 100 ps limit"; exit 1; fi
+	@if $(call PINS_RUN,$(CURDIR)/$(PINS_BAD)/bare,$(PINS_BAD)/bare.txt) > $(PINS_BAD)/bare.log 2>&1; then \
+		echo "partition_pins passed views without limits"; exit 1; fi
+	@grep -q 'exceed their transition limit' $(PINS_BAD)/tight.log && \
+		grep -q 'gives no transition limit' $(PINS_BAD)/bare.log && \
+		echo "partition_pins failed the tight limits and the bare views, as it must"
