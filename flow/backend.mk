@@ -95,19 +95,22 @@ bump-sources: $(BUILD)/knn_top/4_pdn.odb
 	openroad -no_init -exit -python scripts/bump_sources.py $< signoff/knn_top.toml
 
 # EVERY LEVEL
-# signoff rebuilds each level to GDS and runs the sign-off command on it, the partitions first. handoff adds the
-# views for chip integration (build/handoff), the south-edge pin order and the project's own reports on the
-# signed-off layout.
+# signoff rebuilds each level to GDS, runs the sign-off command on it, the partitions first, and then the project's
+# own checks on the signed-off layout. handoff adds the views for chip integration (build/handoff).
 .PHONY: signoff handoff
-# A level whose verdict is neither PASS nor OPEN stops the target, and handoff with it.
+OWN_CHECKS := check-pin-order clock-report flat-timing bus-plan plan-checks scan-sim-routed latency-netlist \
+	partition-pins
+
+# A level whose verdict is neither PASS nor OPEN fails the target, as does any own check. Every check runs, so that
+# one failure does not hide another.
 signoff: signoff-tile signoff-selector signoff-top
 	@status=0; for level in knn_tile knn_selector knn_top; do \
 		$(PYTHON) -c 'import json, sys; v = json.load(open(sys.argv[1]))["verdict"]; print(sys.argv[2], v); \
 			sys.exit(v not in ("PASS", "OPEN"))' $(BUILD)/signoff/$$level/report.json $$level || status=1; \
+	done; \
+	for target in $(OWN_CHECKS); do \
+		$(MAKE) --no-print-directory $$target || { echo "own check failed: $$target"; status=1; }; \
 	done; exit $$status
 
 handoff: signoff
-	@status=0; for target in handoff-views check-pin-order clock-report flat-timing bus-plan plan-checks scan-sim-routed \
-		latency-netlist; do \
-		$(MAKE) --no-print-directory $$target || status=1; \
-	done; exit $$status
+	$(MAKE) --no-print-directory handoff-views

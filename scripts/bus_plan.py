@@ -18,6 +18,11 @@ EXPECTED_LATENCY = {
     "fetch": [6, 4, 4, 6],
 }
 
+# Reset and scan distribution: a partition's reset copy stands under its pin, and scan inputs are repeated along
+# the strip at a pitch of 80 um, which leaves each segment under 100 um after legalization.
+RESET_REACH = 25.0
+SCAN_SEGMENT = 100.0
+
 # Stations on each bus, tiles 0 to 3 where the bus has one per tile.
 EXPECTED_STATIONS = {
     "bcast": [1, 1, 1, 1],
@@ -162,6 +167,63 @@ def driver(net):
 
 def is_station(inst):
     return "station" in hierarchy(inst.getName())
+
+
+# RESET AND SCAN
+# Back from a partition's control pin through repeaters to the register or port that drives it, with the length of
+# each segment from driver to load.
+def control_source(view, pin):
+    segments = []
+    load = iterm_xy(view, pin)
+    net = pin.getNet()
+    for _ in range(STAGE_LIMIT):
+        source = driver(net)
+        if source is None:
+            raise RuntimeError(f"{load[2]} has no driver")
+        if isinstance(source, odb.dbBTerm):
+            segments.append(manhattan([bterm_xy(view, source), load]))
+            return "port", source.getName(), segments
+        start = iterm_xy(view, source)
+        segments.append(manhattan([start, load]))
+        inst = source.getInst()
+        if kind(inst.getMaster()) != "repeater":
+            return kind(inst.getMaster()), inst.getName(), segments
+        load = iterm_xy(view, input_iterm(inst))
+        net = input_iterm(inst).getNet()
+    raise RuntimeError(f"{pin.getInst().getName()}/{pin.getMTerm().getName()}: no source within {STAGE_LIMIT} cells")
+
+
+def distribution(top, views, problems):
+    rows = []
+    reset_sources = defaultdict(list)
+    for inst in sorted(top.getInsts(), key=lambda inst: inst.getName()):
+        if inst.getMaster().getName() not in PARTITIONS:
+            continue
+        for pin in sorted(inst.getITerms(), key=lambda iterm: bit_key(iterm.getMTerm().getName())):
+            name = pin.getMTerm().getName()
+            if pin.getNet() is None or not (name == "rst_n" or name.startswith("scan_in[")):
+                continue
+            label = f"{inst.getName()}/{name}"
+            source_kind, source, segments = control_source(views[""], pin)
+            longest = max(segments)
+            if name == "rst_n":
+                reset_sources[source].append(label)
+                if source_kind != "flop":
+                    problems.append(f"reset of {inst.getName()}: driven by {source_kind} {source}, not a register")
+                elif sum(segments) > RESET_REACH:
+                    problems.append(f"reset of {inst.getName()}: {source} is {sum(segments):.1f} um away, "
+                                    f"planned within {RESET_REACH:.0f}")
+            elif source_kind != "port":
+                problems.append(f"{label}: driven by {source_kind} {source}, not a port")
+            elif longest > SCAN_SEGMENT:
+                problems.append(f"{label}: a segment of {longest:.1f} um, planned at most {SCAN_SEGMENT:.0f}")
+            rows.append([label, source, str(len(segments) - 1), f"{longest:.1f}", f"{sum(segments):.1f}"])
+    for source, pins in reset_sources.items():
+        if len(pins) > 1:
+            problems.append(f"reset register {source} drives {', '.join(pins)}")
+    if not rows:
+        problems.append("no partition reset or scan input found")
+    return rows
 
 
 # ROUTED LAYERS
@@ -916,6 +978,9 @@ def main():
                 problems.append(f"{name} latency of u_tile{tile}: traced {spread(values)}, specified {want}")
             latencies.append([f"{name} u_tile{tile}", spread(values), str(want), "ok" if ok else "MISMATCH"])
 
+    # RESET AND SCAN
+    controls = distribution(top, views, problems)
+
     # TEXT REPORT
     state = "routed" if routed else "placed, layers not read"
     lines = [f"Bus plan of {top.getName()} traced from {arguments.database} ({state})", ""]
@@ -923,6 +988,8 @@ def main():
     lines += ["", "cycles: register stages from the source register to the first register at the sink",
               "longest hop: Manhattan length of the longest wire between two cells, through partition pins", ""]
     lines += table(["latency", "traced", "specified", "result"], latencies, "-")
+    lines += ["", "Reset and scan inputs of the partitions (um)"]
+    lines += table(["pin", "source", "repeaters", "longest segment", "length"], controls, "-")
     lines += ["", "Longest hop of each bus (um)"]
     for row in rows:
         if row["hop"]:
@@ -955,6 +1022,8 @@ def main():
                 "pins.", ""]
         rst += table(["latency", "traced (cycles)", "specified (cycles)"],
                      [[row[0], row[1] if row[1] != "-" else "none", row[2]] for row in latencies], "=")
+        rst += ["", "Reset and scan inputs of the partitions, lengths in um:", ""]
+        rst += table(["pin", "source", "repeaters", "longest segment", "length"], controls, "=")
         with open(arguments.rst, "w") as output:
             output.write("\n".join(rst) + "\n")
 
