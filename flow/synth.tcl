@@ -29,9 +29,11 @@ hierarchy -check -top $top
 # The reset module's copies for each partition are equal registers, and the coarse passes would merge them into one
 # flop that drives every partition's reset pin across the strip (470 um in run 12). They are split to single bits and
 # kept, so that each copy can be placed under its own partition's pin.
-yosys proc
-techmap {knn_reset*/t:$dff}
-setattr -set keep 1 {knn_reset*/t:$_DFF_P_}
+if {$top eq "knn_top"} {
+  yosys proc
+  techmap {knn_reset*/t:$dff}
+  setattr -set keep 1 {knn_reset*/t:$_DFF_P_}
+}
 
 # COARSE
 synth -run :fine -top $top
