@@ -298,6 +298,89 @@ both partitions on the new grid, and the sign-off command read 0.37% and
 partition nodes hold 1.8% against 2.25%. The strip's own cells remain over the
 limit on this database, and must be judged on a routed top.
 
+Clocking
+--------
+
+The clock enters at the ``clk`` pin in the middle of the top's south edge
+(x = 254.7 um). In run 12 every level's tree was built by the tree builder and
+mended afterwards: SRAM clock pins joined to the nearest leaf after the build,
+slow nets split, partition clock pins fed from their own buffers with delay
+buffers ahead of them, and clock buffers moved to a faster threshold voltage
+after routing. The clock report of that run gives the figures below (ps, mean
+arrival at the registers, with the spread of the port registers around it).
+
+==============  ==========  ==========  =================================  ===========================
+level           mean at SS  mean at FF  port registers, furthest from mean  registers
+==============  ==========  ==========  =================================  ===========================
+knn_tile        296.7       175.2       25.6 (SS), 23.4 (FF)               3,373, of which 640 at ports
+knn_selector    266.2       158.6       39.1 (SS), 20.5 (FF)               5,843, of which 905 at ports
+knn_top         420.1       255.6       36.8 (SS), 44.0 (FF)               3,493, of which 793 at ports
+==============  ==========  ==========  =================================  ===========================
+
+The budgets allow a port register 10 ps from its level's mean (see the
+budgets note, Earliest arrival), and sign-off holds the port skew to 5% of the
+period (46.9 ps). The plan below is what the next build of the tree follows.
+It has not been built yet.
+
+Targets
+~~~~~~~
+
+* Every port register of every level within 10 ps of its level's mean arrival,
+  at SS and at FF.
+* At the top, every partition's mean register arrival (its clock pin arrival
+  plus its own mean) and the mean of the top registers that face it within
+  10 ps of one common arrival A. With the partitions' means above and the
+  trunk below, A is about 440 ps at SS.
+* Port skew at the top under 25 ps, against the 46.9 ps bound.
+* Clock slew at every register and SRAM clock pin under 45 ps at TT (bound
+  60 ps), about 70 ps at SS.
+* No clock buffer changed after routing to meet any of these.
+
+Partitions
+~~~~~~~~~~
+
+* The port registers (those that the clock report counts as such) are taken
+  off the clock net before the tree is built, together with the SRAM clock
+  pins as today.
+* The rest of the registers get the builder's tree, with BUFx12f buffers and
+  clock wires estimated on M5.
+* The port registers get a spine of their own along the south edge (and along
+  the inner edge for the tile's feedthrough stations): leaves of at most 24
+  sinks within 20 um, each driven by a BUFx12f set at the leaf's centre, fed
+  by a spine on M5 with a buffer every 60 um.
+* The spine's root hangs on the main tree at the node whose arrival, plus the
+  spine's own insertion delay, is nearest the level's mean. Delay buffers at
+  the root then close the rest, one at a time, with placement parasitics on
+  M5, as the top does for its partitions today.
+* SRAM clock pins join leaves of the main tree by construction: each SRAM gets
+  a leaf buffer at its clock pin before the build, so the builder balances
+  that buffer's input like any other sink, and no pin is moved after the build.
+
+Top
+~~~
+
+* A trunk runs from the ``clk`` pin north into the strip and then east and
+  west along it at mid-depth (y = 19 um), on M6 and M7 with double width and
+  spacing, with a BUFx12f every 60 um. It reaches the outer tiles' clock pins
+  (up to about 230 um each way) in four stages.
+* Each partition has a tap under its clock pin: a BUFx12f at the pin and a
+  chain of delay buffers ahead of it, sized so that the tap's arrival plus the
+  partition's mean (read from its routed view's latency file) equals A.
+* The top's own registers are grouped by the partition that they face
+  (stations and the sequencer under each tile, egress and the query bank at
+  the centre). Each group is built by the tree builder from a trunk tap of its
+  own (clock_tree_synthesis -clk_nets on the tap nets), and a delay chain at
+  that tap brings the group's mean to A.
+
+Checks
+~~~~~~
+
+The clock report (``make clock-report``) measures the port registers' offset
+from the mean at SS and FF at every level, and the top's partition and facing
+means against each other. The plan is met when every offset is within 10 ps,
+the top's port skew is under 25 ps, and the touch-up stage swaps no clock
+buffer.
+
 Routing layers
 --------------
 

@@ -1,14 +1,15 @@
 Release 1.0
 ===========
 
-Release 1.0 of Dubreka-KNN is tagged ``v1.0``, on commit ``66c2329``. Its figures come from run 12
+Release 1.0 of Dubreka-KNN is commit ``66c2329``. Its figures come from run 12
 (``runs/12_release.rst``), which built every level from a clean checkout:
 first at commit ``eab0d0a``, then, after one fix, at commit ``79ddef7``. The
-files that build the design are those of ``79ddef7``. The tagged commit adds
+files that build the design are those of ``79ddef7``. The release commit adds
 only documents and records: the run's record, the README's figures, the
 run 12 figures in the budgets, integration and verification documents, this
 note, ``signoff/pending``, ``runs/signoff.csv`` and the layout pictures
-(``git diff --stat 79ddef7 v1.0``).
+(``git diff --stat 79ddef7 66c2329``). The release is named by its commit
+alone, since a tag does not travel with the branch.
 
 What is signed off
 ------------------
@@ -58,6 +59,6 @@ macros rest on their typical-only timing views and are estimates.
 After the release
 -----------------
 
-The commit that names the tagged commit here also makes ``make signoff``
+The commit that follows the release commit makes ``make signoff``
 stop on any verdict other than PASS or OPEN; in run 12's first pass it had
 printed the top's FAIL and gone on.
