@@ -92,7 +92,7 @@ $(eval $(call stage,place,5_1_global_place.odb,5_place.odb,flow/stage_checks.tcl
 
 # ABSTRACTS
 # One session a corner, so that each view keeps its own clock-to-output.
-$(BUILD)/%/abstract.done: $(BUILD)/%/5_place.odb flow/abstract.tcl flow/platform.tcl
+$(BUILD)/%/abstract.done: $(BUILD)/%/5_place.odb flow/abstract.tcl flow/views.tcl flow/platform.tcl
 	@echo "== abstract $*"
 	cd $(@D) && for corner in ss ff tt; do \
 		LEVEL=$* INPUT=5_place.odb CORNER=$$corner ROOT=$(CURDIR) MACROS="$(MACROS_$*)" PARTITIONS="" \

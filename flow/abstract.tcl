@@ -1,4 +1,5 @@
 source $::env(FLOW_DIR)/platform.tcl
+source $::env(FLOW_DIR)/views.tcl
 read_db $::env(INPUT)
 set view [dict get {ss slow ff fast tt typical} $corner]
 
@@ -12,6 +13,7 @@ estimate_parasitics -placement
 
 # VIEWS
 write_timing_model -library_name ${level}_$view -cell_name $level ${level}_$view.lib
+write_input_limits ${level}_$view.lib
 if {$corner eq "ss"} {
   write_partition_lef $level.lef
 }

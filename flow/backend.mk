@@ -43,7 +43,7 @@ $(call FINAL_VIEWS,knn_tile): $(BUILD)/knn_tile/final/abstract.done
 $(call FINAL_VIEWS,knn_selector): $(BUILD)/knn_selector/final/abstract.done
 
 $(BUILD)/%/final/views.hash: $(BUILD)/%/6_final.odb FORCE
-	@$(STAMP) $@ "$(THREADS)" $(BUILD)/$*/6_final.odb flow/abstract_final.tcl flow/platform.tcl constraints/$*.sdc
+	@$(STAMP) $@ "$(THREADS)" $(BUILD)/$*/6_final.odb flow/abstract_final.tcl flow/views.tcl flow/platform.tcl constraints/$*.sdc
 
 $(BUILD)/%/final/abstract.done: $(BUILD)/%/final/views.hash
 	@echo "== abstract of the routed $*"
