@@ -30,7 +30,8 @@ close $order
 # SCAN INPUT REPEATERS
 # The scan inputs of the partitions enter at the die's corners, up to 260 um from their pins. Each such net gets
 # repeaters at a fixed pitch along the strip's bottom rows, then runs north to the pin, so that no segment relies on
-# repair alone. They are kept from repair and stay FIRM through global placement.
+# repair alone. They stay FIRM through global placement. Repair may size them but never removes a buffer on these
+# nets, which carry no functional timing.
 set repeater_pitch 80.0
 set repeater_master [[ord::get_db] findMaster BUFx4f_ASAP7_75t_L]
 set row_height 0.27
@@ -73,7 +74,6 @@ foreach bterm [$block getBTerms] {
     $buffer setOrient [dict get $row_orient $y]
     $buffer setLocation [ord::microns_to_dbu $x] $y
     $buffer setPlacementStatus FIRM
-    $buffer setDoNotTouch 1
     incr repeaters
   }
 }
