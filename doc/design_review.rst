@@ -134,3 +134,129 @@ Second reading
      - The top's own reset is stretched 8 cycles past the registered reset,
        longer than the partitions' 2-cycle delay plus their boundary registers.
      - ``reset_mid`` (one-cycle pulse during read-out)
+
+Clock plan review
+-----------------
+
+The clock plan in the floorplan note (section Clocking) was read before the
+tree is rebuilt by a reader who had no part in it, with the requirements and
+the plan documents only. The cases below are open. None is covered by a run
+yet, since the tree of run 12 is still the one in the flow, and the plan must
+take each fix before it is built.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 40 30 17
+
+   * - id
+     - severity
+     - failing case
+     - fix
+     - covered by
+   * - C1
+     - high
+     - The windows stack: a port register may sit 10 ps from its level's
+       mean and each mean 10 ps from the common arrival A, so two port
+       registers on one hop can be 40 ps apart, past the plan's own 25 ps
+       port skew. The earliest arrivals in the budgets subtract only one
+       10 ps, which leaves -9 and 0 ps where 11 and 20 ps are assumed.
+     - Bound every port register to A itself at SS and FF (or split the
+       window 5 + 5 ps), and redo the earliest arrivals and the launch share
+       with the window actually built.
+     - open, no run
+   * - C2
+     - high
+     - A spine chained from one end with delay only at its root puts each
+       later leaf one buffer (20 to 30 ps at SS) behind the first, and a
+       south-edge spine on M5 runs against that layer's direction.
+     - Drive each spine from its middle with equal stages to every leaf,
+       allow a trim per leaf before routing, and run edge spines on M4 or M6.
+     - open, no run
+   * - C3
+     - high
+     - The spines miss most port registers: 808 of the selector's 905 sit on
+       its west and east edges, and the tile's feedthrough stations stand near
+       the middle of the tile, not at its inner edge.
+     - Side-edge spines for the selector and a mid-tile branch for the tile,
+       from one balanced root, and the rule that makes a register a port
+       register stated in the plan.
+     - open, no run
+   * - C4
+     - high
+     - On-chip variation on the long unshared branches (the selector and the
+       inner tiles part at the clock pin, about 440 ps at SS) adds about 30 ps
+       of setup and 18 ps of hold pessimism in flat timing that no level's own
+       analysis sees.
+     - List the common point and unshared delay of every hop at SS and FF,
+       and take the excess into the budgets' split and earliest arrivals.
+     - open, no run
+   * - C5
+     - high
+     - Tap chains matched at SS do not stay matched at FF: delay cells, clock
+       buffers and the trunk's wire scale differently (FF/SS of 0.590, 0.596
+       and 0.608 at the three levels in run 12), and A is defined at SS only.
+     - Define A at FF too, with the same window, build the chains from the
+       trunk's own buffer at one threshold voltage, and check both corners.
+     - open, no run
+   * - C6
+     - medium
+     - A of about 440 ps is not derived: the outer taps may need a fifth
+       trunk stage, and the partition means come from run 12's trees, which
+       were mended after routing as the plan no longer allows.
+     - Set A from the largest tap arrival without a chain plus that branch's
+       mean, once the partitions are rebuilt, and tabulate the trunk stages at
+       SS and FF.
+     - open, no run
+   * - C7
+     - high
+     - The top's ingress and egress delays count from the mean clock arrival.
+       With A at 440 ps and the router clocked at the pin, egress setup at SS
+       needs about 542 ps against 535, and ingress hold at FF about 250 ps of
+       padding.
+     - State the reference of the top's port delays in the constraints and
+       the interface note, hand A over to integration, or clock the ingress
+       and egress groups from an early tap and time them from the pin.
+     - open, no run
+   * - C8
+     - medium
+     - The top's groups leave out the ingress registers and the reset
+       copies, place the query bank at the centre where it stands under
+       tile 0, and give the top's port registers no spine although the
+       builder left them 36.8 and 44.0 ps from the mean in run 12.
+     - List every top group with place, tap and target, and give the station
+       groups a spine or show that the builder holds them within the window.
+     - open, no run
+   * - C9
+     - medium
+     - The slew target is given at TT, while the plan expects about 70 ps at
+       SS, and the checks carry no slew item. Run 12 met its clock slew only
+       with the swaps after routing that the plan rules out.
+     - State the bound at each corner that is checked, plan for at most
+       55 ps at SS, and add slew to the checks.
+     - open, no run
+   * - C10
+     - medium
+     - An SRAM clock pin behind a leaf buffer is one buffer late (about 15 to
+       25 ps at SS), and hold into the SRAM from an early port register then
+       rests on a typical-only view that cannot show an FF miss.
+     - Give each SRAM pin a target arrival, offset its leaf buffer, report all
+       41 pins at SS and FF, and keep a stated hold margin on SRAM inputs.
+     - open, no run
+   * - C11
+     - medium
+     - Clock gates and scan shift are not covered: which registers sit behind
+       the gates, how a gated port register joins a spine, and scan chains
+       stitched across groups up to 20 ps apart against 21 ps of
+       clock-to-output at FF.
+     - Keep port registers ungated, list the gates, and order chains within
+       a clock group or add lock-up latches, with a shift hold report at FF.
+     - open, no run
+   * - C12
+     - medium
+     - The checks compare means per level and would miss a hold or setup
+       failure between an actual launch and capture pair, and they have no
+       remedy for a miss after routing.
+     - Measure launch and capture arrivals of every cross-level hop on the
+       flat routed design at SS and FF, and define the trim allowed after
+       routing.
+     - open, no run
