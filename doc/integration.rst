@@ -107,6 +107,14 @@ The partitions' LEF, Liberty and SPEF are those of the routed abstract stage
   script skips that command while it reads the SDC. Each corner is written
   in a session of its own, because with several corners loaded the fast view
   took the slow clock-to-output.
+* Every input pin of a partition's timing view has a transition limit: the
+  kit's 320 ps less the slew that the pin's own wire adds on the way to its
+  loads, at that corner. On the routed tile these run from 157 to 319 ps (a
+  feedthrough input whose first buffer stands 179 um inside is the lowest),
+  on the selector from 274 to 319 ps (views written from run 12's databases).
+  The view's setup and hold constraints are scalar and assume a sharp edge at
+  the pin, so a slow edge's extra delay in the first cell inside (up to
+  100 ps for an HB4xp67 at SS) is seen by flat timing, not by the view.
 * The PDK has one set of extraction rules, so the three SPEF files of a level
   hold the same parasitics, named after the corner that they were written in.
 * ``<level>.v`` leaves out the fill, decap and tap cells (the masters of class

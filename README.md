@@ -104,19 +104,23 @@ Other targets:
   leaves unchanged keeps its wires. The touch-up stage mends the misses left
   after that route by moving cells between SLVT, LVT and RVT, which share
   footprint and pins, so no wire changes (run 11).
-* `make signoff` rebuilds every level to GDS and runs the sign-off command on
-  each, the partitions first. `make handoff` adds the views for chip
-  integration under `build/handoff/` (`make handoff-views`: GDS, LEF,
-  Liberty and SPEF per corner, netlists with and without physical cells,
-  SDC per mode, listed in `doc/integration.rst`), the south-edge pin order of
-  the routed top (`make check-pin-order`), and the project's own reports:
-  clock arrival and skew at the port registers of every level
-  (`make clock-report`), flat timing across the hierarchy in both modes at SS
-  and FF (`make flat-timing`), the bus plan traced from the routed top
-  (`make bus-plan`), utilization and SLVT share (`make plan-checks`), the
-  scan shift on the routed netlists (`make scan-sim-routed`) and the latency
-  bench on them (`make latency-netlist`). `HANDOFF_SOURCE` points the views at another
-  build folder without rebuilding it.
+* `make signoff` rebuilds every level to GDS, runs the sign-off command on
+  each, the partitions first, and then the project's own checks on the
+  signed-off layout: the south-edge pin order of the routed top
+  (`make check-pin-order`), clock arrival and skew at the port registers of
+  every level (`make clock-report`), flat timing across the hierarchy in both
+  modes at SS and FF (`make flat-timing`), the bus plan traced from the routed
+  top, with the reset and scan distribution (`make bus-plan`), utilization and
+  SLVT share (`make plan-checks`), the scan shift on the routed netlists
+  (`make scan-sim-routed`), the latency bench on them (`make latency-netlist`)
+  and the slew at every partition input of the routed top against the limit
+  in the partition's view (`make partition-pins`). It fails if any level's
+  verdict is other than PASS or OPEN, or if any own check fails. `make
+  handoff` adds the views for chip integration under `build/handoff/`
+  (`make handoff-views`: GDS, LEF, Liberty and SPEF per corner, netlists with
+  and without physical cells, SDC per mode, listed in `doc/integration.rst`).
+  `HANDOFF_SOURCE` points the views at another build folder without
+  rebuilding it.
 * `make latency-netlist` runs the latency bench on the routed netlists of
   every level and requires the RTL's figures.
 * `make bump-sources` writes the IR analysis' feed points into
@@ -125,7 +129,8 @@ Other targets:
 * `make stage-checks-fails`, `check-floorplan-fails`, `scan-sim-fails`,
   `reset-x-fails`, `util-fails`, `check-vt-fails`, `bus-plan-fails`,
   `clock-report-fails`, `flat-timing-fails`, `check-pin-order-fails`,
-  `latency-netlist-fails`, `internal-checks-fails` and `scan-en-fails` show
+  `latency-netlist-fails`, `partition-pins-fails`, `internal-checks-fails`
+  and `scan-en-fails` show
   that each of the project's own checks fails on a broken input.
 
 `build/` may be a link to a cache folder. Nothing under it is committed.
