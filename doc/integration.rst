@@ -109,7 +109,7 @@ The partitions' LEF, Liberty and SPEF are those of the routed abstract stage
   took the slow clock-to-output.
 * Every input pin of a partition's timing view has a transition limit: the
   kit's 320 ps less the slew that the pin's own wire adds on the way to its
-  loads, at that corner. On the routed tile these run from 157 to 319 ps (a
+  loads, at that corner. At SS on the routed tile these run from 161 to 319 ps (a
   feedthrough input whose first buffer stands 179 um inside is the lowest),
   on the selector from 274 to 319 ps (views written from run 12's databases).
   The view's setup and hold constraints are scalar and assume a sharp edge at
