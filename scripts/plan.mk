@@ -19,8 +19,9 @@ bus-plan-placed: $(foreach level,$(PLAN_LEVELS),$(BUILD)/$(level)/5_place.odb)
 	$(PLAN_PYTHON) scripts/bus_plan.py $(BUILD)/knn_top/5_place.odb --placed \
 		--report $(PLAN_REPORTS)/bus_plan_placed.txt --rst $(PLAN_REPORTS)/bus_plan_placed.rst
 
-# Three bad inputs, each of which must fail: one data bit of u_tile1's broadcast wired around its station, the placed
-# top read as if it were routed, and a fetch latency of 4 cycles expected at every tile.
+# Four bad inputs, each of which must fail: one data bit of u_tile1's broadcast wired around its station, the placed
+# top read as if it were routed, a fetch latency of 4 cycles expected at every tile, and tile 1's reset pin on tile
+# 0's reset copy.
 BUS_PLAN_PARTITIONS := --partition knn_tile=$(BUILD)/knn_tile/5_place.odb \
 	--partition knn_selector=$(BUILD)/knn_selector/5_place.odb
 
@@ -41,7 +42,13 @@ bus-plan-fails: $(foreach level,$(PLAN_LEVELS),$(BUILD)/$(level)/5_place.odb)
 		--report $(PLAN_TESTS)/bad_bus_expect.txt > $(PLAN_TESTS)/bad_bus_expect.log 2>&1; then \
 		cat $(PLAN_TESTS)/bad_bus_expect.log; echo "bus_plan passed a wrong fetch latency"; exit 1; fi
 	@grep 'fetch latency of u_tile0: traced 6, specified 4' $(PLAN_TESTS)/bad_bus_expect.txt
-	@echo "bus_plan failed all three bad inputs, as it must"
+	$(PLAN_PYTHON) tests/cases/bad_reset_copy.py $(BUILD)/knn_top/5_place.odb $(PLAN_TESTS)/bad_reset_copy.odb
+	@if $(PLAN_PYTHON) scripts/bus_plan.py $(PLAN_TESTS)/bad_reset_copy.odb --placed $(BUS_PLAN_PARTITIONS) \
+		--report $(PLAN_TESTS)/bad_reset_copy.txt > $(PLAN_TESTS)/bad_reset_copy.log 2>&1; then \
+		cat $(PLAN_TESTS)/bad_reset_copy.log; echo "bus_plan passed a shared reset copy"; exit 1; fi
+	@grep 'reset of u_tile1' $(PLAN_TESTS)/bad_reset_copy.txt
+	@grep -q 'drives u_tile0/rst_n, u_tile1/rst_n' $(PLAN_TESTS)/bad_reset_copy.txt
+	@echo "bus_plan failed all four bad inputs, as it must"
 
 # UTILIZATION
 check-utilization: $(BUILD)/knn_tile/2_floorplan.odb $(BUILD)/knn_selector/2_floorplan.odb
