@@ -10,7 +10,6 @@ module knn_tb;
   localparam int RESET_COUNT = 1024;
   localparam int RESET_K = 32;
   localparam int RESET_DIMS = 64;
-  localparam int BLOCK_LIMIT = 8192;       // cycles per block at N 1,024, D 64
   localparam int READY_EDGES = 16;         // in_ready rises within this many edges of release
   localparam int ERROR_LIMIT = 20;
   localparam int CASE_BEATS = 4096;
@@ -506,21 +505,37 @@ module knn_tb;
     $finish;
   endtask
 
-  // Steady state starts after the first block, whose start waits for the load and norm sweep.
-  task automatic report_block_cycles(int blocks);
+  // BLOCK TIME
+  // Blocks back to back take ceil(ceil(N/4)/COLUMNS) passes of 8 x ceil(D/8) cycles each.
+  function automatic int block_limit(int count, int dims);
+    int passes = ((count + 3) / 4 + COLUMNS - 1) / COLUMNS;
+    return passes * 8 * ((dims + 7) / 8);
+  endfunction
+
+  // The last blocks of the run, from first on, were sent back to back under one configuration. Steady
+  // state starts after the first of them, whose start waits for the load and norm sweep.
+  function automatic longint check_block_time(int first, int blocks, int count, int dims);
     longint worst = 0;
-    if (block_end_cycles.size() != blocks) begin
-      fail($sformatf("%0d blocks finished, %0d sent", block_end_cycles.size(), blocks));
-      return;
+    int limit = block_limit(count, dims);
+    if (block_end_cycles.size() != first + blocks) begin
+      fail($sformatf("%0d blocks finished, %0d sent", block_end_cycles.size(), first + blocks));
+      return -1;
     end
-    for (int b = 2; b < blocks; b++) begin
+    for (int b = first + 2; b < first + blocks; b++) begin
       longint span = block_end_cycles[b] - block_end_cycles[b - 1];
       $display("block %0d ended %0d cycles after block %0d", b, span, b - 1);
       if (span > worst) worst = span;
     end
-    $display("FIGURE block_cycles %0d", worst);
-    if (worst > BLOCK_LIMIT) begin
-      fail($sformatf("block time %0d cycles exceeds %0d", worst, BLOCK_LIMIT));
+    if (worst > limit) begin
+      fail($sformatf("block time %0d cycles exceeds %0d at N %0d, D %0d", worst, limit, count, dims));
+    end
+    return worst;
+  endfunction
+
+  task automatic report_block_cycles(int blocks);
+    longint worst = check_block_time(0, blocks, RESET_COUNT, RESET_DIMS);
+    if (worst >= 0) begin
+      $display("FIGURE block_cycles %0d", worst);
     end
   endtask
 
@@ -575,6 +590,12 @@ module knn_tb;
     traffic.new_cloud(MAX_POINTS, 32, 64);
     traffic.random_blocks(2);
     wait_idle(60000);
+
+    // At N 112 the read-out of 32 beats a block leaves the selector little slack behind the passes.
+    traffic.new_cloud(112, 32, 64);
+    traffic.random_blocks(4);
+    wait_idle(20000);
+    void'(check_block_time(4, 4, 112, 64));
   endtask
 
   task automatic run_random_ready();
