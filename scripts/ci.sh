@@ -22,11 +22,14 @@ step() {
   fi
 }
 
+# The sign-off command takes every core unless told otherwise, so it gets the flow's THREADS.
+threads=${THREADS:-8}
+
 # FUNCTION
 step model make model-test
-step top-function signoff run signoff/knn_top.toml --only lock,design,bench,coverage,mutants --out build/ci/knn_top
-step tile-function signoff run signoff/knn_tile.toml --only lock,design,bench,coverage --out build/ci/knn_tile
-step selector-function signoff run signoff/knn_selector.toml --only lock,design,bench,coverage --out build/ci/knn_selector
+step top-function signoff run signoff/knn_top.toml --only lock,design,bench,coverage,mutants -j "$threads" --out build/ci/knn_top
+step tile-function signoff run signoff/knn_tile.toml --only lock,design,bench,coverage,mutants -j "$threads" --out build/ci/knn_tile
+step selector-function signoff run signoff/knn_selector.toml --only lock,design,bench,coverage,mutants -j "$threads" --out build/ci/knn_selector
 step latency make latency
 step internal-fails make internal-checks-fails
 step scan-en-fails make scan-en-fails
