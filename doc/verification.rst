@@ -27,7 +27,9 @@ run                     what it drives
 ``falling``             distances that fall with the point index, so every step
                         merges; fails above 8,192 cycles a block
 ``q_q_cfg_load_q``      Q, Q, CONFIG, LOAD, Q back to back
-``second_cloud``        a cloud of N 9, then a cloud of N 1,024 over it
+``second_cloud``        a cloud of N 9, then a cloud of N 1,024 over it, then four
+                        blocks at N 112, K 32 and D 64, each of which must take 14
+                        passes of 64 cycles
 ``random_ready``        ``out_ready`` random every cycle, gaps on ``in_valid``, 21
                         blocks over 8 configurations
 ``malformed``           every row of the interface's error table, unknown types and a
@@ -177,27 +179,6 @@ in ingress                                      the parser waits for a header wi
 accumulate enable                               it in the own benches (``make internal-checks-fails``).
 ==============================================  ===========================================================
 
-The partitions' own runs draw their own mutants. In run 12's sign-off runs
-the tile caught 27 of 30 and 19 of 20 in control logic, and the selector 29 of
-30 and 16 of 20, both above the bars, and these survived:
-
-=========  ==================================================================================
-level      surviving mutants (the tool's numbers and its descriptions in short)
-=========  ==================================================================================
-tile       0, a constant bit inverted in ``sum_address < TILE_ROWS`` (``knn_distance``);
-           23, ``push_valid`` stuck at 1 in a row-store entry's clock-gate enable;
-           28, ``stage_valid[7]`` of the array stuck at 1;
-           106 (control), ``rst_n_q`` stuck at 1 in the reset of ``norm_pending_q``
-selector   1, ``kth_valid_q`` loaded with 0 in one merge unit;
-           93 (control), ``read_position < active_k_q`` stuck at 1 for ``merge_read``;
-           95 (control), ``issue_start`` stuck at 0 for ``near_address_q`` (``knn_fetch``);
-           100 (control), bit 2 of ``shift_count_q``'s cleared value inverted (``knn_readout``);
-           102 (control), bit 1 of ``issuing_q``'s cleared value inverted for ``issue_column_q``
-=========  ==================================================================================
-
-None of these has a better test or a written proof yet. They are listed as
-``partition_mutants`` in ``signoff/pending``.
-
 **Proof for mutant 19.** With ``~clk`` at its CLK pin, the clock gate's latch
 is open while ``clk`` is high and closes at the falling edge. The staging
 register then loads at the falling edge of each cycle in which its enable
@@ -222,6 +203,191 @@ input register together.
 No port and no register sampled at a rising edge ever differs, so no zero-delay
 bench at the ports can catch this mutant. In silicon the staging register would
 have half a cycle less for the SRAM's access, which is a matter of timing.
+
+Partition mutants
+~~~~~~~~~~~~~~~~~
+
+The partitions' configurations draw their own mutants from their own RTL and
+run the same twelve bench runs on them, with the mutant in all four tiles. We
+ran ``signoff run signoff/knn_tile.toml --only
+lock,design,bench,coverage,mutants -j 4 --out build/mut/knn_tile``, and the same
+for ``knn_selector``, on the bench of each commit below.
+
+=============================  ===========  ===========  ===========  ===========
+bench                          tile, all    tile,        selector,    selector,
+                                            control      all          control
+=============================  ===========  ===========  ===========  ===========
+commit ``5bedf8b`` (run 12)    27 of 30     19 of 20     29 of 30     16 of 20
+commit ``bebb4c0``             27 of 30     19 of 20     29 of 30     17 of 20
+=============================  ===========  ===========  ===========  ===========
+
+Both tile runs set aside mutants 8 (a clock gate's scan enable), 90 and 109 (a
+candidate word select stuck at 1). Bench runs and coverage passed in all four
+runs. Eight of the nine survivors change no value at any port, and each has its
+proof below. The ninth only delayed result beats, and the block-time check in
+``second_cloud`` now catches it.
+
+============  =============================================  =============================================================
+mutant        change                                         answer
+============  =============================================  =============================================================
+tile 0        bit 0 of ``TILE_ROWS`` inverted in             proved
+              ``sum_address < TILE_ROWS``
+tile 23       ``push_valid`` stuck at 1 in the clock-gate    proved
+              enable of row-store entry 1
+tile 28       ``stage_valid[7]`` stuck at 1                  proved
+tile 106      reset of ``norm_pending_q`` lost (control)     proved
+selector 1    ``kth_valid_q`` of merge unit 5 stuck at 0     proved
+selector 93   ``read_position < active_k_q`` stuck at 1 in   proved
+              ``merge_read`` (control)
+selector 95   ``issue_start`` stuck at 0 in the load of      proved
+              ``near_address_q`` (control)
+selector 100  bit 2 of the next value of ``shift_count_q``   caught by ``second_cloud``. Held at 4, 0, 4, 0 while idle,
+              inverted at every edge, in ``knn_readout``     the counter reaches 8 one cycle after the beat's eighth
+              (control)                                      field, so every beat leaves a cycle late. At N 112, K 32
+                                                             and D 64 a block then took 907 cycles against the
+                                                             interface's 14 passes of 64 cycles (``mutants/runs/100.log``,
+                                                             ``block time 907 cycles exceeds 896`` and ``BENCH FAIL``).
+                                                             This is also the new check's failure on a bad input.
+selector 102  bit 1 of the next value of ``issue_column_q``  proved
+              inverted after a request slot (control)
+============  =============================================  =============================================================
+
+At N 112 the passes set the block time, but by a small margin, so a read-out
+that is one cycle slower per beat (32 cycles a block at K 32) hands the pace to
+the selector. As a cross-check we also ran the twelve runs and eight more
+configurations on each of these nine mutants, using the tool's mutated
+netlists of run 12 with a copy of the bench that logs ``in_ready`` and
+``out_*`` at every change. The logs of the eight proved mutants equalled the
+design's, and mutant 100 differed only in when result beats left.
+
+The same runs show that the interface's block time does not hold everywhere
+above D 32 on the design itself. A block took 635 cycles at N 64, K 32 and
+D 64, against 8 passes of 64 cycles (512), and 5,435 cycles at N 1,024, K 32
+and D 40, against 5,120. In both the previous block's read-out holds back the
+next block's second step, and the block-time check is made at N 112 for that
+reason.
+
+**Tile, mutant 0.** The mutated compare is ``sum_address < 257``, which
+differs from the design's only at ``sum_address`` = 256. ``sum_in_range`` is
+used only together with ``sum_slot``, in ``push_valid`` and ``norm_write``, and
+with ``sum_slot`` high ``sum_address`` is ``drain_base_q`` plus a column below
+COLUMNS = 2, where ``drain_base_q`` is twice the index of a pass whose last
+word reached the tile with ``bcast_valid``. The sequencer numbers the passes of
+a sweep or block from 0 and ends it at ``config_passes`` - 1. That count is
+ceil(ceil(N/4)/2), at most 128 because ingress applies no N above 1,024, and it
+stays fixed while passes are generated, because a CONFIG is applied only when
+no block is outstanding. So a pass index is at most 127, ``sum_address`` at
+most 255, and both compares are true. The range check only matters at
+COLUMNS = 3, where pass 85 reaches addresses 256 and 257.
+
+**Tile, mutant 23.** Entry 1 of the row write buffer then loads ``push_addr``
+and ``push_data`` at every edge at which ``tail_q`` is 1, not only at a push.
+Entry 1 holds a row waiting for the SRAMs from the push with ``tail_q`` = 1
+until that row is written. That push moves ``tail_q`` to 2, and it returns to 1
+only after two more pushes, which would need three rows in the buffer. There
+are never more than two:
+
+* a pass pushes its two rows in consecutive cycles, and passes end at least 8
+  cycles apart;
+* ``knn_fetch`` sends each tile at most one request in two cycles, also from
+  one step to the next, since a step starts only after the merge units have
+  sorted the one before, so a waiting row is written in at least every second
+  cycle;
+* the buffer is therefore empty at the first push of a pass, holds at most two
+  rows after the second, and is empty again 4 cycles later.
+
+Every row written into the SRAMs thus has the design's value. While ``head_q``
+is 1 and no row is written, entry 1 also drives the SRAMs' data pins, which
+changes no stored word.
+
+**Tile, mutant 28.** Stages 8 to 10 shift from stage 7, so all four are held at
+1. The seven PEs with r + c from 5 to 8 then accumulate at every edge and hand
+their sum over whenever ``stage_last`` reaches them, and the array clock gate is
+always enabled.
+
+* The enabled clock changes nothing that a PE uses. Every register that a word
+  passes on its way to a PE is clocked in the design too, from the word's
+  arrival in the tile input register until its last stage, because
+  ``array_enable`` includes ``word_valid`` and every ``stage_valid``.
+* Accumulation between passes is dropped, because the first word of a pass
+  clears the accumulator and the words of a pass follow in consecutive cycles.
+* An extra hand-over needs ``stage_last`` high at a stage that the design holds
+  invalid. Idle slots have ``last`` low, because ``generator_dim`` is 0
+  whenever the generator is idle and the last dimension is at least 7. Such a
+  stage therefore comes only from a reset: the top's reset clears the valid
+  flags of slots in flight and leaves their fields, and the tile's reset clears
+  ``stage_valid`` under the words in the array. Both follow ``rst_sync``, the
+  tile's one edge after the top's, and the tile's reset clears ``done_q``. The
+  last such word reaches the tile 13 cycles after the top's reset begins and
+  leaves the array 11 cycles later. The first valid last word after a reset
+  reaches the tile no earlier than 29 cycles after it, since the top's reset
+  lasts 9 cycles, a pass starts READ_LEAD cycles ahead of its first word and
+  has at least 8 words. Every extra hand-over therefore comes before the first
+  valid one after the reset, and no sum is read in between.
+
+**Tile, mutant 106.** ``norm_pending_q`` then follows ``norm_read`` at every
+edge, also in reset. The two differ only at a reset edge at which ``norm_read``
+is high, and that can only be the first edge of a reset, because the reset
+clears ``done_q`` and ``norm_read`` needs it. The mutant then loads ``norm_q``
+once from the norm SRAM's read data. ``norm_q`` is used only in ``push_data``,
+and a push at ``done_q[11 + c]`` always follows the norm read of the same
+address at ``done_q[9 + c]``, which reloads ``norm_q`` the cycle before the
+push. The extra load is therefore overwritten before any push uses it.
+
+**Selector, mutant 1.** Merge unit 5 then drops no candidate whose index is
+below N. The accept-or-drop compare only saves merge work. The merge writes the
+K smallest keys of the old list and the step's candidates, and the sort buffer
+holds all 4 x COLUMNS candidates of a step, so an extra candidate changes the
+new list only if it ranks among those K. The design drops a candidate only
+when the K-th register is valid and the candidate's distance is not below it.
+The register holds the K-th entry of the current list or of the one a merge
+older, and lists only improve, so the current list has K valid entries at or
+below that distance, and each ranks ahead of the candidate because old entries
+leave the sort ahead of a step's candidates at an equal distance. The new list
+is the same, and so is the step's length, which does not depend on how many
+candidates survive.
+
+**Selector, mutant 93.** ``merge_read`` is then also high at read positions K
+and K+1, the last two cycles of every step that is not a block's first. These
+reads return entries of the current half into ``list_entry_q`` at counts
+8 + K and 9 + K, after the step's merge has ended. The merge uses
+``list_entry_q`` only at counts 8 to 7 + K of its own step, and the next step
+takes slot keys for its first 8 cycles. Reads that arrive while the selector
+is idle only reach filler entries of the sort, which the fill flags mask. The
+read-out, the other user of the read port and of ``list_entry_q``, never runs
+beside a step that reads:
+
+* a step writes the half that its predecessor did not write;
+* the read-out reads a block's final list while its half is flagged unread, and
+  no step starts that would write a half holding an unread list;
+* while the list of a block's final step F is unread, only step F + 1 can
+  start, and that is the next block's first step, which reads nothing;
+* the reads of step F itself end at its last count, two cycles before the
+  unread flag is set;
+* the read-out of an empty block reads nothing.
+
+So the read-out is never held by ``merge_read``, in the design or in the
+mutant, and it samples ``list_entry_q`` only in cycles that hold its own reads.
+
+**Selector, mutant 95.** ``near_address_q`` then also loads ``far_address_q``
+at an edge at which ``issue_start`` and ``issue_slot`` are both high, and is
+otherwise unchanged. ``issue_slot`` needs ``issuing_q``, and ``issue_start``
+needs ``slots_busy_q`` low. ``issue_start`` sets both registers. ``issuing_q``
+falls after the step's third request slot, five cycles later, and
+``slots_busy_q`` only at ``slot_release``, which pulses once per step in the
+eighth cycle of its sort, after its last rows have landed. The previous step's
+pulse has already come, since it cleared ``slots_busy_q``. So
+``issue_start`` never meets ``issuing_q``, which the assertion
+``a_issue_idle`` also states, and the extra load never happens.
+
+**Selector, mutant 102.** After the first request slot of a step the column
+register then takes 3 where the design takes 1, and after the third slot 0
+where the design keeps 2. Its readers compare it only with 0 and with
+COLUMNS = 2 (``far_request``, ``near_decision``, the end of issuing and
+``land_final_q``), and 3 gives the same answers as 1. The 0 after the last slot
+reaches only ``land_final_q``, which is used together with ``land``, and
+``land`` stays low until the next step, whose ``issue_start`` sets the column
+to 0 in both.
 
 Own checks
 ----------
