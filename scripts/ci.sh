@@ -22,14 +22,59 @@ step() {
   fi
 }
 
-# The sign-off command takes every core unless told otherwise, so it gets the flow's THREADS.
-threads=${THREADS:-8}
+# Steps started by begin run side by side, each into its own log, and collect waits for them and reports
+# them in the order they were started.
+background=()
+
+begin() {
+  local name=$1
+  shift
+  echo "=== ${name}: $*"
+  mkdir -p build/ci
+  (
+    start=$SECONDS
+    "$@" > "build/ci/${name}.log" 2>&1
+    status=$?
+    echo $((SECONDS - start)) > "build/ci/${name}.seconds"
+    exit $status
+  ) &
+  background+=("${name}:$!")
+}
+
+collect() {
+  local entry name result
+  for entry in "${background[@]}"; do
+    name=${entry%%:*}
+    if wait "${entry#*:}"; then
+      passed=$((passed + 1))
+      result=passed
+    else
+      failed=$((failed + 1))
+      failures+=("$name")
+      result=FAILED
+    fi
+    cat "build/ci/${name}.log"
+    echo "=== ${name}: ${result} in $(cat "build/ci/${name}.seconds" 2>/dev/null || echo '?') s"
+  done
+  background=()
+}
 
 # FUNCTION
 step model make model-test
-step top-function signoff run signoff/knn_top.toml --only lock,design,bench,coverage,mutants -j "$threads" --out build/ci/knn_top
-step tile-function signoff run signoff/knn_tile.toml --only lock,design,bench,coverage,mutants -j "$threads" --out build/ci/knn_tile
-step selector-function signoff run signoff/knn_selector.toml --only lock,design,bench,coverage,mutants -j "$threads" --out build/ci/knn_selector
+
+# The three levels' function checks run side by side and share the flow's THREADS, half to the top and a
+# quarter to each partition. The sign-off command would otherwise take every core in each run.
+threads=${THREADS:-8}
+top_jobs=$(( threads / 2 > 1 ? threads / 2 : 1 ))
+partition_jobs=$(( threads / 4 > 1 ? threads / 4 : 1 ))
+begin top-function signoff run signoff/knn_top.toml --only lock,design,bench,coverage,mutants -j "$top_jobs" \
+  --out build/ci/knn_top
+begin tile-function signoff run signoff/knn_tile.toml --only lock,design,bench,coverage,mutants -j "$partition_jobs" \
+  --out build/ci/knn_tile
+begin selector-function signoff run signoff/knn_selector.toml --only lock,design,bench,coverage,mutants \
+  -j "$partition_jobs" --out build/ci/knn_selector
+collect
+
 step latency make latency
 step internal-fails make internal-checks-fails
 step scan-en-fails make scan-en-fails
