@@ -276,7 +276,7 @@ word reached the tile with ``bcast_valid``. The sequencer numbers the passes of
 a sweep or block from 0 and ends it at ``config_passes`` - 1. That count is
 ceil(ceil(N/4)/2), at most 128 because ingress applies no N above 1,024, and it
 stays fixed while passes are generated, because a CONFIG is applied only when
-no block is outstanding. So a pass index is at most 127, ``sum_address`` at
+no block is outstanding and passes run only for an outstanding block. So a pass index is at most 127, ``sum_address`` at
 most 255, and both compares are true. The range check only matters at
 COLUMNS = 3, where pass 85 reaches addresses 256 and 257.
 
