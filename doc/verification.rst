@@ -211,7 +211,8 @@ The partitions' configurations draw their own mutants from their own RTL and
 run the same twelve bench runs on them, with the mutant in all four tiles. We
 ran ``signoff run signoff/knn_tile.toml --only
 lock,design,bench,coverage,mutants -j 4 --out build/mut/knn_tile``, and the same
-for ``knn_selector``, on the bench of each commit below.
+for ``knn_selector``, on the bench of each commit below. CI runs the same
+checks on both partitions, beside the top's.
 
 =============================  ===========  ===========  ===========  ===========
 bench                          tile, all    tile,        selector,    selector,
