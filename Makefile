@@ -156,7 +156,7 @@ EARLY_RUNS := knn_tile:$(BUILD)/knn_tile/5_1_global_place.odb knn_selector:$(BUI
 early: $(foreach run,$(EARLY_RUNS),$(lastword $(subst :, ,$(run))))
 	@status=0; for run in $(EARLY_RUNS); do \
 		level=$${run%%:*}; input=$${run#*:}; \
-		signoff run signoff/$$level.toml --early $$input --out $(BUILD)/early/$$level || status=1; \
+		signoff run signoff/$$level.toml --early $$input -j $(THREADS) --out $(BUILD)/early/$$level || status=1; \
 	done; exit $$status
 
 check-vt-%: $(BUILD)/%/5_place.odb

@@ -79,7 +79,7 @@ its record says.
 
 The test command is `make ci`, which `.ci/run` calls on a clean checkout. It
 runs the model's tests, the sign-off command's function checks on every level
-(the bench on the RTL, coverage, and mutants at the top), the latency bench,
+(the bench on the RTL, coverage and mutants), the latency bench,
 the tile's flow through global placement with the floorplan check, the
 sign-off command's early constraint checks on every level, the scan shift of
 the partitions, the four-state reset simulation, the utilization check, and
