@@ -10,7 +10,7 @@ set lvt_libs [lsort [glob $libdir/ss_*_L.lib]]
 set macro_libs $::env(MACRO_LIBS)
 source $::env(FLOW_DIR)/dont_use.tcl
 
-foreach lib [concat $lvt_libs [glob $libdir/ss_*_R.lib]] {
+foreach lib [concat $lvt_libs [lsort [glob $libdir/ss_*_R.lib]]] {
   read_liberty -lib -overwrite $lib
 }
 foreach lib $macro_libs {
