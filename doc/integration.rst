@@ -169,3 +169,65 @@ Earlier, the targets ran on stand-ins built by the flow of commit
   reads the SDC after extraction and the abstract stage before it, so each
   refers the port delays to another register. Read in the abstract stage's
   order, the script wrote the abstract stage's view exactly.
+
+Unloaded drivers in flat timing
+-------------------------------
+
+Flat timing reads the sign-off netlist and parasitics of every level, and in
+run 12 it counted 1,951 drivers at each corner that have no load, and so no
+parasitics. ``make unloaded-drivers`` lists them from the same netlists and SS
+parasitics and names the kind and level of each. It fails on a driver of no
+known kind and on a count other than flat timing's. On the sign-off outputs of
+run 12 it gave the table below, with the four tiles counted together.
+
+=============================================  =====  =====  ========  =====
+kind                                           top    tiles  selector  total
+=============================================  =====  =====  ========  =====
+clock tree dummy load (``clkload*``)           175    916    418       1,509
+256x32 norm SRAM, read bits 22 to 31           0      40     0         40
+64x64 list register file, read bits 35 to 63   0      0      232       232
+array east edge, ``query_out`` inverter        0      128    0         128
+array south edge, ``candidate_out`` inverter   0      24     0         24
+selector ``row_valid_q`` inverter              0      0      4         4
+``knn_sort`` key bit 10 (``key_out[10]``)      0      0      8         8
+clock split buffer without sinks               0      0      6         6
+total                                          175    1,108  668       1,951
+=============================================  =====  =====  ========  =====
+
+The first three kinds are expected:
+
+* The clock tree builder adds dummy loads at the leaves to even out their
+  capacitance, and leaves their outputs open (229 in each tile).
+* The norm SRAM is 32 bits wide and a norm has 22. A list entry has 35 bits
+  and its register file 64. The read bits above the data drive nets with no
+  load.
+
+The outer tiles' feedthrough outputs, which the top leaves open, are not in
+the count, because the tile's own SPEF annotates their nets up to the port.
+
+The other kinds are cells that serve no function:
+
+* Each processing element passes its operands east and south. In the last
+  column and the last row those outputs go nowhere. The operand registers still
+  feed the multiplier, but synthesis keeps the boundary of ``knn_pe``, so the
+  inverter that makes a port's value from its register's QN stays. That is
+  four INVx1 in each east-column element and three in each south-row element,
+  38 in each tile.
+* ``knn_fetch`` reads its ``row_valid`` input in an assertion alone, which
+  synthesis drops. The selector's four ``row_valid_q`` registers, which are
+  now only links in a scan chain, and their four inverters serve nothing.
+* Bit 10 of a sort key marks a slot entry against a list entry, and
+  ``knn_sort`` orders equal distances by it. ``knn_merge`` drops that bit
+  when it registers ``key_out``, so the OA21x2 that drives it in each of the
+  eight merge units serves nothing.
+* The clock tree stage splits a slow leaf net by moving the sinks that lie
+  beyond half the farthest one's distance to a new buffer. When that is every
+  sink of the net (8 of 8 and 10 of 10 in the selector's run 12 log), the old
+  buffer keeps its input on the tree and drives nothing. Six BUFx12 are left
+  so in the selector (``clock_split_0_4``, ``0_6``, ``1_1``, ``1_3``, ``1_4``
+  and ``1_5``), and they still switch with the clock. The tile and the top
+  have none.
+
+The kinds were read at SS only. The FF run of flat timing counts the same
+1,951, from the same netlists. ``make unloaded-drivers-fails`` gives the script
+a logic gate with an open output and a line cut short, and it fails on both.

@@ -7,7 +7,7 @@ CLOCK_CORNERS := ss ff
 CLOCK_DB ?= 6_final.odb
 SIGNOFF_DIR ?= $(BUILD)/signoff
 
-.PHONY: clock-report clock-report-fails flat-timing flat-timing-fails
+.PHONY: clock-report clock-report-fails flat-timing flat-timing-fails unloaded-drivers unloaded-drivers-fails
 
 # CLOCK ARRIVAL
 # Databases are read where the flow left them and never rebuilt from here. The top's report reads the partitions'
@@ -85,3 +85,23 @@ flat-timing-fails:
 	@grep -q 'loaded nets are not annotated in full' $(FLAT_BAD)/gap.log && \
 		grep -q 'knn_selector/layout/final.v is missing' $(FLAT_BAD)/no_selector.log && \
 		echo "flat_timing failed the missing parasitics and the missing netlist, as it must"
+
+# UNLOADED DRIVERS
+# Every driver that flat timing counts as unloaded is named by kind and level, and the count must be flat timing's.
+# The sign-off netlists and SS parasitics are read as flat timing reads them.
+unloaded-drivers:
+	@mkdir -p $(REPORTS_DIR)
+	SIGNOFF_DIR=$(SIGNOFF_DIR) OUTPUT=$(REPORTS_DIR)/unloaded_drivers.list MACROS="$(FLAT_MACROS)" \
+		PARTITIONS="$(PARTITIONS_knn_top)" sta -no_init -no_splash -threads 1 -exit scripts/unloaded_drivers.tcl \
+		> $(REPORTS_DIR)/unloaded_drivers.log 2>&1 || { tail -5 $(REPORTS_DIR)/unloaded_drivers.log; exit 1; }
+	$(PYTHON) scripts/unloaded_drivers.py $(REPORTS_DIR)/unloaded_drivers.list \
+		--flat-timing $(REPORTS_DIR)/flat_timing_slow.txt > $(REPORTS_DIR)/unloaded_drivers.txt; \
+		status=$$?; cat $(REPORTS_DIR)/unloaded_drivers.txt; exit $$status
+
+# One list has a logic gate whose net has no load, another a line cut short. Both must fail.
+unloaded-drivers-fails:
+	@if $(PYTHON) scripts/unloaded_drivers.py tests/cases/bad_unloaded_kind.txt; then \
+		echo "unloaded_drivers named an unknown kind"; exit 1; fi
+	@if $(PYTHON) scripts/unloaded_drivers.py tests/cases/bad_unloaded_line.txt; then \
+		echo "unloaded_drivers read a line cut short"; exit 1; fi
+	@echo "unloaded_drivers failed the unknown kind and the short line, as it must"
