@@ -24,7 +24,11 @@ set_case_analysis 0 [get_ports scan_en]
 
 # LEGALIZATION
 detailed_placement
+# Mirroring runs on one thread. On eight its result changed from run to run (one tile placement gave two layouts in
+# 13 runs), and on one thread it repeated.
+set_thread_count 1
 optimize_mirroring
+set_thread_count $::env(THREADS)
 check_placement -verbose
 
 # TIMING AT SS
