@@ -203,9 +203,19 @@ hold is unrepaired. Area is the standard-cell area of the level, macros aside.
      - 0; 0; 0
      - 0; DRC clean at every level
      - 3,003; 4,957; 2,445
+   * - 13
+     - tile
+     - ``5bedf8b``, then ``5e323cb``
+     - two clean builds to GDS, both run 12's tile; place stage run 17 times more: two layouts on 8 threads, one with mirroring on one thread
+     - +10.8 at global route (layout A, run 12's); +10.1 (layout B)
+     - 0
+     - +20.2; +20.4 at global route
+     - 
+     - 0 after route
+     - as run 12
 
 Records: ``01_columns.rst``, ``02_selector_fanout.rst``, ``03_placement.rst``,
 ``04_partition_back_end.rst``, ``05_selector_on_track.rst``,
-``06_first_full_pass.rst``, ``07_top_routed.rst``, ``08_partial_rebuild.rst``, ``09_budgets_and_eco.rst``, ``10_power_grid.rst``, ``11_touch_up.rst``, ``12_release.rst``. The sign-off command's main
+``06_first_full_pass.rst``, ``07_top_routed.rst``, ``08_partial_rebuild.rst``, ``09_budgets_and_eco.rst``, ``10_power_grid.rst``, ``11_touch_up.rst``, ``12_release.rst``, ``13_repeat.rst``. The sign-off command's main
 figures of each level are kept in ``signoff.csv``, which ``signoff run
 --record`` writes.
