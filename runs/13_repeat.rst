@@ -58,7 +58,7 @@ tree on.
 ==========================================  ====  ==========  ==========
 place stage of the tile                     runs  layout A    layout B
 ==========================================  ====  ==========  ==========
-8 threads (run 12, 13a, 13b, 4 alone)       7     3           4
+8 threads (run 12, 13a, 13b, 4 stage runs)  7     3           4
 8 threads on 4 processors (``taskset``)     3     1           2
 8 threads, ``OMP_NUM_THREADS`` 4, 8 or 15   3     3           0
 mirroring on one thread                     7     7           0
@@ -68,17 +68,19 @@ Both layouts came with all 15 processors and with 4, so the processor count
 does not decide the layout. The mirroring step does not repeat on several
 threads, and two clean builds agreeing was chance. Synthesis read the RVT
 views in directory order, which differs between file systems, but four
-orders gave the same tile netlist and two the same selector netlist.
+orders gave the same tile netlist and two the same selector netlist. It now
+reads them sorted (``bcafd22``).
 
 Fix
 ---
 
-The place stage runs ``optimize_mirroring`` on one thread. With it, the
-tile's place stage gave layout A in 7 runs of 7, and the top's place stage
-gave run 12's database byte for byte. The selector's did not: on one thread
-it mirrors 13,427 cells, where run 12 mirrored 13,428. The selector must
-therefore be rebuilt from its placement and signed off again, and the top
-after it, because the top's placement reads the selector's placed abstract.
+The place stage runs ``optimize_mirroring`` on one thread (``5e323cb``).
+With it, the tile's place stage gave layout A in 7 runs of 7, and the top's
+place stage gave run 12's database byte for byte. The selector's did not: on
+one thread it mirrors 13,427 cells, where run 12 mirrored 13,428. The
+selector must therefore be rebuilt from its placement and signed off again,
+and the top after it, because the top's placement reads the selector's
+placed abstract.
 
 Not run
 -------
