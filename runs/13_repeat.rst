@@ -11,17 +11,17 @@ every stage's output with run 12's.
 Two clean builds
 ----------------
 
-======================================  ==============================  ==============================
-output                                  run 13a against run 12          run 13b against run 12
-======================================  ==============================  ==============================
-``1_synth.v``                           identical                       identical
-floorplan to clock tree (``.odb``)      identical                       identical
-global route (``.odb``)                 guide ids of 7 nets differ      identical
-route, ECO, touch-up, finish (``.odb``) guide ids carried on            identical
-DEF, SPEF, timing, paths, swap lists    identical (SPEF date aside)     identical (SPEF date aside)
-stage logs                              identical (run times aside)     identical (run times aside)
-GDS                                     record dates only               record dates only
-======================================  ==============================  ==============================
+==========================================  ==============================  ==============================
+output                                      run 13a against run 12          run 13b against run 12
+==========================================  ==============================  ==============================
+``1_synth.v``                               identical                       identical
+floorplan to clock tree (``.odb``)          identical                       identical
+global route (``.odb``)                     guide ids of 7 nets differ      identical
+route, ECO, touch-up, finish (``.odb``)     guide ids carried on            identical
+DEF, SPEF, timing, paths, swap lists        identical (SPEF date aside)     identical (SPEF date aside)
+stage logs                                  identical (run times aside)     identical (run times aside)
+GDS                                         record dates only               record dates only
+==========================================  ==============================  ==============================
 
 Both builds gave run 12's tile. The one byte difference comes from the
 global router's incremental update after repair, which wrote the guides of
