@@ -7,7 +7,7 @@ CLOCK_CORNERS := ss ff
 CLOCK_DB ?= 6_final.odb
 SIGNOFF_DIR ?= $(BUILD)/signoff
 
-.PHONY: clock-report clock-report-fails flat-timing flat-timing-fails
+.PHONY: clock-report clock-report-fails flat-timing flat-timing-fails unloaded-drivers unloaded-drivers-fails
 
 # CLOCK ARRIVAL
 # Databases are read where the flow left them and never rebuilt from here. The top's report reads the partitions'
@@ -85,3 +85,58 @@ flat-timing-fails:
 	@grep -q 'loaded nets are not annotated in full' $(FLAT_BAD)/gap.log && \
 		grep -q 'knn_selector/layout/final.v is missing' $(FLAT_BAD)/no_selector.log && \
 		echo "flat_timing failed the missing parasitics and the missing netlist, as it must"
+
+# PARTITION INPUTS
+# Slew at every partition input of the routed top at SS, on sign-off's parasitics, against the limit in the
+# partition's view and the kit's 320 ps.
+.PHONY: partition-pins partition-pins-fails
+PINS_RUN = LEVEL=knn_top INPUT=$(BUILD)/knn_top/$(CLOCK_DB) SPEF=$(SIGNOFF_DIR)/knn_top/parasitics/SS.spef \
+	ROOT=$(CURDIR) VIEWS=$(1) OUTPUT=$(2) MACROS="$(MACROS_knn_top)" PARTITIONS="$(PARTITIONS_knn_top)" \
+	openroad -no_init -exit -threads $(REPORTS_THREADS) scripts/partition_pins.tcl
+
+partition-pins:
+	@mkdir -p $(REPORTS_DIR)
+	@rm -f $(REPORTS_DIR)/partition_pins.txt
+	@$(call PINS_RUN,$(CURDIR)/$(BUILD),$(REPORTS_DIR)/partition_pins.txt) > $(REPORTS_DIR)/partition_pins.log 2>&1 || \
+		{ tail -5 $(REPORTS_DIR)/partition_pins.log; exit 1; }
+	@cat $(REPORTS_DIR)/partition_pins.txt
+
+# One copy of the views limits every input to 100 ps, another has no limits at all. Both runs must fail.
+PINS_BAD := $(BUILD)/tests/bad_pins
+
+partition-pins-fails:
+	@rm -rf $(PINS_BAD) && mkdir -p $(PINS_BAD)
+	@for partition in $(PARTITIONS_knn_top); do \
+		mkdir -p $(PINS_BAD)/tight/$$partition/final $(PINS_BAD)/bare/$$partition/final; \
+		sed 's/max_transition : .*;/max_transition : 100.0;/' $(BUILD)/$$partition/final/$${partition}_slow.lib \
+			> $(PINS_BAD)/tight/$$partition/final/$${partition}_slow.lib; \
+		grep -v 'max_transition' $(BUILD)/$$partition/final/$${partition}_slow.lib \
+			> $(PINS_BAD)/bare/$$partition/final/$${partition}_slow.lib; \
+	done
+	@if $(call PINS_RUN,$(CURDIR)/$(PINS_BAD)/tight,$(PINS_BAD)/tight.txt) > $(PINS_BAD)/tight.log 2>&1; then \
+		echo "partition_pins passed inputs over a 100 ps limit"; exit 1; fi
+	@if $(call PINS_RUN,$(CURDIR)/$(PINS_BAD)/bare,$(PINS_BAD)/bare.txt) > $(PINS_BAD)/bare.log 2>&1; then \
+		echo "partition_pins passed views without limits"; exit 1; fi
+	@grep -q 'exceed their transition limit' $(PINS_BAD)/tight.log && \
+		grep -q 'gives no transition limit' $(PINS_BAD)/bare.log && \
+		echo "partition_pins failed the tight limits and the bare views, as it must"
+
+# UNLOADED DRIVERS
+# Every driver that flat timing counts as unloaded is named by kind and level, and the count must be flat timing's.
+# The sign-off netlists and SS parasitics are read as flat timing reads them.
+unloaded-drivers:
+	@mkdir -p $(REPORTS_DIR)
+	SIGNOFF_DIR=$(SIGNOFF_DIR) OUTPUT=$(REPORTS_DIR)/unloaded_drivers.list MACROS="$(FLAT_MACROS)" \
+		PARTITIONS="$(PARTITIONS_knn_top)" sta -no_init -no_splash -threads 1 -exit scripts/unloaded_drivers.tcl \
+		> $(REPORTS_DIR)/unloaded_drivers.log 2>&1 || { tail -5 $(REPORTS_DIR)/unloaded_drivers.log; exit 1; }
+	$(PYTHON) scripts/unloaded_drivers.py $(REPORTS_DIR)/unloaded_drivers.list \
+		--flat-timing $(REPORTS_DIR)/flat_timing_slow.txt > $(REPORTS_DIR)/unloaded_drivers.txt; \
+		status=$$?; cat $(REPORTS_DIR)/unloaded_drivers.txt; exit $$status
+
+# One list has a logic gate whose net has no load, another a line cut short. Both must fail.
+unloaded-drivers-fails:
+	@if $(PYTHON) scripts/unloaded_drivers.py tests/cases/bad_unloaded_kind.txt; then \
+		echo "unloaded_drivers named an unknown kind"; exit 1; fi
+	@if $(PYTHON) scripts/unloaded_drivers.py tests/cases/bad_unloaded_line.txt; then \
+		echo "unloaded_drivers read a line cut short"; exit 1; fi
+	@echo "unloaded_drivers failed the unknown kind and the short line, as it must"
