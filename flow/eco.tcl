@@ -97,9 +97,11 @@ mode shift
 # slew at SS, run 09); hold repair gets them back.
 # The slew margin is in percent of the 320 ps limit. Nets that keep their wires still gain slew across the ECO: from the
 # input to the routed output of run 12's databases, the worst such pin over 160 ps rose 0.3% on the tile, 8.4% on
-# the selector and 29% on the top (a station's D pin, 197 to 254 ps). A net repaired to 320 / 1.29 = 248 ps stays
-# under the limit, so every level takes a margin of 25%.
-set slew_margin 25
+# the selector and 29% on the top (a station's D pin, 197 to 254 ps). Where the route below falls back to laying every
+# wire again, a long net gains more: on the top of run 12 a 171 um load-bus net went from 236 to 336 ps (42%). A net
+# repaired to 320 x 0.70 = 224 ps stays under the limit after either (224 x 1.42 = 318 ps), so every level takes a
+# margin of 30%.
+set slew_margin 30
 set_dont_use $delay_cells
 repair_design -slew_margin $slew_margin -cap_margin 10
 unset_dont_use $delay_cells
@@ -223,8 +225,11 @@ proc nets_without_access {text} {
 
 set access_nets 0
 set access_retries 0
-set route_start [clock seconds]
-if {$changed > 0} {
+
+# One detailed route of the level as it stands. A pin without an access point (DRT-1231) releases its net and the
+# route is run again, at most three times.
+proc route_level {} {
+  global released access_nets access_retries
   while 1 {
     utl::teeStringBegin
     set failed [catch {
@@ -235,7 +240,7 @@ if {$changed > 0} {
     } message]
     set text [utl::teeStringEnd]
     if {!$failed} {
-      break
+      return [detailed_route_num_drvs]
     }
     set nets [nets_without_access $text]
     if {$message ne "DRT-1231" || ![dict size $nets] || [incr access_retries] > 3} {
@@ -256,9 +261,69 @@ if {$changed > 0} {
     puts "pins without access point: $freed nets released, route again"
   }
 }
+
+# The signal nets that the router's violation report names (srcs: net:NAME), supplies left out. A report that
+# names no net while the router counts violations is an error, since the round below could not act on it.
+proc nets_in_violations {file} {
+  global block
+  set nets {}
+  set handle [open $file]
+  set text [read $handle]
+  close $handle
+  foreach {all name} [regexp -all -inline {net:(\S+)} $text] {
+    set net [$block findNet $name]
+    if {$net eq "NULL"} {
+      set net [$block findNet [string map {\\ {}} $name]]
+    }
+    if {$net eq "NULL"} {
+      error "the router's violation report names net $name, which the level does not have"
+    }
+    if {![$net isSpecial] && [$net getSigType] ni {POWER GROUND}} {
+      dict set nets [$net getName] $net
+    }
+  }
+  return $nets
+}
+
+# Where violations remain, the nets that they name lose their wires and the route is run again, twice at most. If
+# that does not clear them, every signal wire is taken up and the level is routed again from its global routes, as
+# runs 09 to 12 did; the record says so.
+set violation_rounds 0
+set violation_nets 0
+set full_reroute 0
+set violations 0
+set route_start [clock seconds]
+if {$changed > 0} {
+  set violations [route_level]
+  while {$violations > 0 && $violation_rounds < 2} {
+    incr violation_rounds
+    set nets [nets_in_violations 6_4_eco_drc.rpt]
+    if {![dict size $nets]} {
+      error "ECO route: $violations violations and no signal net named in 6_4_eco_drc.rpt"
+    }
+    dict for {name net} $nets {
+      if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+      }
+    }
+    incr violation_nets [dict size $nets]
+    set released [dict merge $released $nets]
+    puts "router violations: $violations, [dict size $nets] nets named in them released, route again"
+    set violations [route_level]
+  }
+  if {$violations > 0} {
+    puts "router violations: $violations after $violation_rounds rounds, every signal wire taken up"
+    set full_reroute 1
+    foreach net [$block getNets] {
+      if {![$net isSpecial] && [$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+      }
+    }
+    set violations [route_level]
+  }
+}
 set route_seconds [expr {[clock seconds] - $route_start}]
 
-set violations [expr {$changed > 0 ? [detailed_route_num_drvs] : 0}]
 set report [open 6_4_eco.drc w]
 puts $report "router_violations $violations"
 close $report
@@ -280,6 +345,9 @@ foreach net [$block getNets] {
 puts $route_report "nets_released [dict size $released]"
 puts $route_report "nets_released_for_access $access_nets"
 puts $route_report "access_retries $access_retries"
+puts $route_report "violation_rounds $violation_rounds"
+puts $route_report "nets_released_for_violations $violation_nets"
+puts $route_report "full_reroute $full_reroute"
 puts $route_report "nets_rewired $rewired"
 puts $route_report "nets_unrouted $unrouted"
 puts $route_report "router_violations $violations"

@@ -106,9 +106,15 @@ Other targets:
   router's patches. The detailed router then routes only the released nets
   and keeps every other net's wires. A net whose pin the router finds without
   an access point (DRT-1231) is released as well and the route is run again.
-  The stage stops if the router leaves a violation or an unrouted net, and
-  `6_4_eco.route` gives the nets rerouted and the slack and worst slew
-  before and after the route. The touch-up stage mends the misses left
+  Where violations remain, the nets that the router's report names are
+  released and routed again, twice at most; after that the stage takes up
+  every signal wire and routes the level again from its global routes, as
+  runs 09 to 12 did, and says so. It stops if the router still leaves a
+  violation or an unrouted net. `6_4_eco.route` gives the nets rerouted,
+  the rounds, whether the whole level was routed again, and the slack and
+  worst slew before and after the route. Electrical repair keeps a slew
+  margin of 30% at every level, derived in `flow/eco.tcl` from the slew
+  growth of run 12's ECO route. The touch-up stage mends the misses left
   after that route by moving cells between SLVT, LVT and RVT, which share
   footprint and pins, so no wire changes (run 11).
 * `make signoff` rebuilds every level to GDS, runs the sign-off command on
