@@ -369,7 +369,8 @@ set slews_after [route_point $route_report after_route]
 set released_pins {}
 dict for {name net} $released {
   foreach iterm [$net getITerms] {
-    dict set released_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName] 1
+    # The database escapes brackets in hierarchical names (gen_pe_row\[1\]); timing names them plain.
+    dict set released_pins [string map {\\ {}} [[$iterm getInst] getName]]/[[$iterm getMTerm] getName] 1
   }
 }
 set growth {1 none 0 0}
