@@ -104,20 +104,11 @@ Other targets:
 * The back end of each level runs clock tree, global route, detailed route,
   ECO, touch-up, finish and GDS. The ECO stage repairs the routed level on
   its extracted parasitics at SS and FF, in both modes, with incremental
-  global routing of the nets it touched. The extraction runs in a session of
-  its own, because extraction rewrites a database's wires and drops the
-  router's patches. The detailed router then routes only the released nets
-  and keeps every other net's wires. A net whose pin the router finds without
-  an access point (DRT-1231) is released as well and the route is run again.
-  Where violations remain, the nets that the router's report names are
-  released and routed again, twice at most; after that the stage takes up
-  every signal wire and routes the level again from its global routes, as
-  runs 09 to 12 did, and says so. It stops if the router still leaves a
-  violation or an unrouted net. `6_4_eco.route` gives the nets rerouted,
-  the rounds, whether the whole level was routed again, and the slack and
-  worst slew before and after the route. Electrical repair keeps a slew
-  margin of 30% at every level, derived in `flow/eco.tcl` from the slew
-  growth of run 12's ECO route. The touch-up stage mends the misses left
+  global routing of the nets it touched; the detailed router then routes the
+  whole level again from those global routes, because it could not take the
+  other nets' wires as they stood (runs 09 and 11; run 15 tried again, see
+  its record). A level that repair
+  leaves unchanged keeps its wires. The touch-up stage mends the misses left
   after that route by moving cells between SLVT, LVT and RVT, which share
   footprint and pins, so no wire changes (run 11).
 * `make signoff` rebuilds every level to GDS, runs the sign-off command on
