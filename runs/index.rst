@@ -213,9 +213,29 @@ hold is unrepaired. Area is the standard-cell area of the level, macros aside.
      - 
      - 0 after route
      - as run 12
+   * - 14
+     - every level
+     - ``b0304dd``
+     - clean checkout to GDS, sign-off and hand-off views; every level SIGNOFF PASS, every own check passing
+     - +14.1 (tile); +7.5 (selector); +9.8 (top)
+     - 0; 0; 0
+     - +10.0; +5.6; +10.0 (FF)
+     - 0; 0; 0
+     - 0; DRC clean at every level
+     - 3,003; 4,957; 2,443
+   * - 15
+     - every level
+     - ``41d0270``
+     - clean checkout with the ECO that routes only what it touched; partitions through their ECO, top ECO stopped at 2,083 router violations
+     - +17.2 (tile, after the ECO)
+     - 
+     - +10.1 (tile, FF, after the ECO)
+     - 
+     - tile and selector 0 after the ECO route; top 2,083
+     - 
 
 Records: ``01_columns.rst``, ``02_selector_fanout.rst``, ``03_placement.rst``,
 ``04_partition_back_end.rst``, ``05_selector_on_track.rst``,
-``06_first_full_pass.rst``, ``07_top_routed.rst``, ``08_partial_rebuild.rst``, ``09_budgets_and_eco.rst``, ``10_power_grid.rst``, ``11_touch_up.rst``, ``12_release.rst``, ``13_repeat.rst``. The sign-off command's main
+``06_first_full_pass.rst``, ``07_top_routed.rst``, ``08_partial_rebuild.rst``, ``09_budgets_and_eco.rst``, ``10_power_grid.rst``, ``11_touch_up.rst``, ``12_release.rst``, ``13_repeat.rst``, ``14_clean_checkout.rst``, ``15_eco_route.rst``. The sign-off command's main
 figures of each level are kept in ``signoff.csv``, which ``signoff run
 --record`` writes.
