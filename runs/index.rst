@@ -226,12 +226,12 @@ hold is unrepaired. Area is the standard-cell area of the level, macros aside.
    * - 15
      - every level
      - ``41d0270``
-     - clean checkout with the ECO that routes only what it touched; partitions through their ECO, top ECO stopped at 2,083 router violations
-     - +17.2 (tile, after the ECO)
+     - clean checkout with the ECO that routes only what it touched; tile and selector SIGNOFF PASS; top ECO stopped at 2,083 router violations, kept from a route that DRT-1231 cut short
+     - +17.6 (tile); +16.2 (selector); top not signed off
+     - 0; 0
+     - +10.1; +10.0 (FF)
      - 
-     - +10.1 (tile, FF, after the ECO)
-     - 
-     - tile and selector 0 after the ECO route; top 2,083
+     - 0; 0; top 2,083 after the ECO
      - 
 
 Records: ``01_columns.rst``, ``02_selector_fanout.rst``, ``03_placement.rst``,

@@ -110,8 +110,10 @@ Other targets:
   its extracted parasitics at SS and FF, in both modes, with incremental
   global routing of the nets it touched; the detailed router then routes the
   whole level again from those global routes, because it could not take the
-  other nets' wires as they stood (runs 09 and 11; run 15 tried again, see
-  its record). A level that repair
+  other nets' wires as they stood (runs 09 and 11). Run 15 routed only the
+  released nets: the partitions routed clean and gained slack, but the top's
+  route was cut short by a pin without access point and the routes after it
+  in the same session kept its 2,083 violations (`runs/15_eco_route.rst`). A level that repair
   leaves unchanged keeps its wires. The touch-up stage mends the misses left
   after that route by moving cells between SLVT, LVT and RVT, which share
   footprint and pins, so no wire changes (run 11).
