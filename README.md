@@ -7,9 +7,9 @@ distance less the query's own norm. It is built in ASAP7 at 1,066 MHz (938 ps)
 as a top, `knn_top`, with two kinds of hardened partition: four distance tiles
 (`knn_tile`) and one selector (`knn_selector`), 41 SRAM macros in all.
 
-![Top after routing](runs/knn_top_final.png)
-![Tile after routing](runs/knn_tile_final.png)
-![Selector after routing](runs/knn_selector_final.png)
+![Top after routing, run 14](runs/knn_top_final.png)
+![Tile after routing, run 14](runs/knn_tile_final.png)
+![Selector after routing, run 14](runs/knn_selector_final.png)
 
 **Status: release 1.0 (run 12); every level signed off again (SIGNOFF
 PASS) in run 14, a clean-checkout build of commit `b0304dd`.** Run 12 rebuilt
