@@ -186,7 +186,9 @@ run 12 it counted 1,951 drivers at each corner that have no load, and so no
 parasitics. ``make unloaded-drivers`` lists them from the same netlists and SS
 parasitics and names the kind and level of each. It fails on a driver of no
 known kind and on a count other than flat timing's. On the sign-off outputs of
-run 12 it gave the table below, with the four tiles counted together.
+run 12 it gave the table below, with the four tiles counted together. Run 14
+counted 1,956: the top has 178 dummy loads (three more) and two clock split
+buffers without sinks, the partitions are as in run 12 (``runs/14_clean_checkout.rst``).
 
 =============================================  =====  =====  ========  =====
 kind                                           top    tiles  selector  total
@@ -233,8 +235,9 @@ The other kinds are cells that serve no function:
   sink of the net (8 of 8 and 10 of 10 in the selector's run 12 log), the old
   buffer keeps its input on the tree and drives nothing. Six BUFx12 are left
   so in the selector (``clock_split_0_4``, ``0_6``, ``1_1``, ``1_3``, ``1_4``
-  and ``1_5``), and they still switch with the clock. The tile and the top
-  have none.
+  and ``1_5``), and they still switch with the clock. The tile has none; the
+  top had none in run 12 and two in run 14. This is a flaw of the flow's
+  clock tree stage, still open.
 
 The kinds were read at SS only. The FF run of flat timing counts the same
 1,951, from the same netlists. ``make unloaded-drivers-fails`` gives the script
