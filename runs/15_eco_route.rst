@@ -111,10 +111,22 @@ every wire in the database clears it. An earlier trial on a development
 build of the top ended the same way, at 133 violations after one access
 retry; the two partitions, which had no access retry, routed clean.
 
-This is read from the logs; the router's internal state was not inspected.
-The fix that follows from it is to run every detailed route of the ECO, the
-retry after DRT-1231 above all, in an OpenROAD session of its own, reading
-the database that the previous session wrote. That was not built or run.
+The router's internal state was not inspected. The cause was then tried on
+the same inputs (run 15's routed top and partition views, 8 threads): a
+copy of the branch's ECO stage ran as far as the access error, which came
+on the same pin, released that net, wrote the database and stopped, and a
+new OpenROAD session read that database and ran the detailed route alone.
+It started from 0 violations and ended with 0 after four iterations
+(4,784, 118, 1, 0), in 13.9 minutes, keeping the wires of every net that the
+ECO had not released. Extracted in a third session, the top read -5.9 ps
+at SS and +2.0 ps hold at FF (run 14 after its ECO: -7.1 and -1.0, which
+its touch-up took to +9.8 and +10.1). The touch-up, finish and sign-off were
+not run on it.
+
+The fix is therefore to run every detailed route of the ECO, and the retry
+after DRT-1231 above all, in an OpenROAD session of its own, reading the
+database that the previous session wrote. The trial above was a one-off
+script outside the repository; the stage itself was not changed.
 
 Outcome
 -------

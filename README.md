@@ -113,7 +113,8 @@ Other targets:
   other nets' wires as they stood (runs 09 and 11). Run 15 routed only the
   released nets: the partitions routed clean and gained slack, but the top's
   route was cut short by a pin without access point and the routes after it
-  in the same session kept its 2,083 violations (`runs/15_eco_route.rst`). A level that repair
+  in the same session kept its 2,083 violations; the same route in a new
+  session routed clean (`runs/15_eco_route.rst`). A level that repair
   leaves unchanged keeps its wires. The touch-up stage mends the misses left
   after that route by moving cells between SLVT, LVT and RVT, which share
   footprint and pins, so no wire changes (run 11).
