@@ -26,8 +26,10 @@ signoff` runs passed. The five partition inputs that run 12 left over the
 limit in its view. Run 14 is not a release: three rows stay open in
 `signoff/pending`, the locked cell-count limits, the clock balance of the
 top's registers facing tile 0 (the clock tree is still the builder's), and
-the interface's block time at N 64 and D 40. Commits after `b0304dd` change
-only records and documents.
+the interface's block time at N 64 and D 40. The RTL, constraints, flow
+and scripts of this checkout are those of `b0304dd`: the ECO route tried in
+run 15 was taken back out, and later commits change records, documents and
+`signoff/pending` only.
 
 ## RTL freeze
 
@@ -40,7 +42,7 @@ Since the freeze, the commit after run 07's record holds the RTL's assertions
 off until a module's reset has been asserted on five edges in a row, in
 simulation only, because the sign-off command's gate-level runs stopped at
 cycle 0 at every level. Synthesis no longer sees three empty `always` blocks,
-which changes the tile's netlist by three buffers. Runs 09 to 12 are built
+which changes the tile's netlist by three buffers. Runs 09 to 15 are built
 from this RTL.
 
 ## Targets and results
