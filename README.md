@@ -90,12 +90,10 @@ the tile's flow through global placement with the floorplan check, the
 sign-off command's early constraint checks on every level, the scan shift of
 the partitions, the four-state reset simulation, the utilization check, and
 the runs that show the project's own checks failing on broken inputs.
-Measured on a clean clone of commit `b0304dd` with an empty HOME and the
-default environment (`THREADS=8`), `.ci/run` took 22.1 minutes (1,324 s)
-while a full build of every level ran on the same machine; on a clean clone
-of commit `b6a769f` with `THREADS=4` and nothing else running it took 18.7
-minutes (1,121 s), of which the three levels' function checks, side by side,
-took 457 s.
+Measured on a clean clone of commit `1566925` with an empty HOME and the
+default environment (`THREADS=8`) on an otherwise idle machine, `.ci/run`
+passed its 16 checks in 18.9 minutes (1,131 s); beside a full build, on
+commit `b0304dd`, it took 22.1 minutes (1,324 s).
 
 Other targets:
 
