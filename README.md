@@ -62,7 +62,7 @@ of commit `b0304dd`.
 | latencies on the routed netlists | equal to the RTL's | broadcast 4, 4, 4, 4 and fetch 6, 4, 4, 6, equal | run 14, `make latency-netlist` |
 | logic cells after synthesis | about 19,000 / 21,000 / 12,000 | tile 15,632, selector 29,608, top 12,260 | run 06 |
 | die area | at most 19,575 / 11,855 / 121,600 um2 | 19,561 / 11,845 / 121,535 um2 | run 14 sign-off runs |
-| utilization at the floorplan | 54% tile, 52% selector | 54.0%, 52.0% | runs 09 to 12, `2_floorplan.area` |
+| utilization at the floorplan | 54% tile, 52% selector | 54.0%, 52.0% | runs 09 to 14, `2_floorplan.area` (run 14: `make plan-checks`) |
 | SLVT share | at most 35% of cells | tile 0.6%, selector 0.8%, top 0.7% (routed) | run 14, `make check-vt-final` |
 | RTL coverage by the bench | 90% of lines and branches | tile 100% of lines and branches; selector 100% and 99.2%; top bench 99.75% and 99.40% | run 14 sign-off runs |
 | mutants caught | the sign-off bars | check passes at every level: tile 27 of 30 and 19 of 20 in control logic, selector 29 of 30 and 17 of 20, top 29 of 30 and 20 of 20; the top's survivor and the partitions' eight (tile 0, 23, 28, 106; selector 1, 93, 95, 102) are proved unable to change a port or register value in `doc/verification.rst` | run 14 sign-off runs |
