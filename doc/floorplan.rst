@@ -381,6 +381,40 @@ means against each other. The plan is met when every offset is within 10 ps,
 the top's port skew is under 25 ps, and the touch-up stage swaps no clock
 buffer.
 
+Trial of a group balance
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+Before building the spines, a cheaper form of the partition half of the plan
+was tried on the tile of a development build of commit ``38a4806`` (its placed
+database, placement parasitics, SS): take the 640 port registers off the
+builder's leaves, group them by clock branch and place, give each group a
+leaf buffer of its own fed from an ancestor of its old leaf, and move each
+group round by round, by one chain stage, one ancestor up or down or one leaf
+buffer size, until its mean arrival meets the mean of the other registers
+(325.2 ps). The script is ``flow/trials/clock_balance.tcl``; the flow does not
+use it.
+
+=====================================  ===================  ===================
+set-up                                 24 in 40 um squares  12 in 20 um squares
+=====================================  ===================  ===================
+groups                                 33                   67
+worst group mean from target, round 1  38.1 ps              40.6 ps
+worst group mean from target, end      10.5 ps (round 11)   15.2 to 45.7 ps,
+                                                            not settled
+worst register from target, end        27.5 ps              70.1 ps
+=====================================  ===================  ===================
+
+It did no better than the builder's tree, whose port registers were within
+25.6 ps of the mean at SS in run 14 (extracted). A chain stage measured 27
+to 40 ps, more than twice the window; every move changed the load of feed
+nets that other groups shared; and the worst register missed by 27.5 ps where
+the worst group mean missed by 10.5 ps, so the spread inside a group of 24 in
+40 um was as large as the miss that the step set out to remove. The finding
+for the plan: the
+groups need a source of their own with equal stages to every leaf (review
+cases C2 and C3), not hooks on the builder's tree, and a leaf no larger than
+about 12 registers in 20 um. The designed tree has not been built.
+
 Routing layers
 --------------
 

@@ -85,3 +85,19 @@ proc read_extracted {name} {
     read_spef -corner $corner $name.spef
   }
 }
+
+# Extraction rewrites the session's wires and drops the router's patches, so a database that is still to be routed
+# is extracted by a session of its own, and this one reads the SPEF.
+proc read_extracted_apart {name database} {
+  global platform
+  set script [open ${name}_rcx.tcl w]
+  puts $script "read_db [list $database]"
+  puts $script "define_process_corner -ext_model_index 0 X"
+  puts $script "extract_parasitics -ext_model_file [list $platform/rcx_patterns.rules]"
+  puts $script "write_spef [list $name.spef]"
+  close $script
+  exec openroad -no_init -exit -threads $::env(THREADS) -log ${name}_rcx.log ${name}_rcx.tcl >@ stdout 2>@ stderr
+  foreach corner {slow fast} {
+    read_spef -corner $corner $name.spef
+  }
+}

@@ -165,6 +165,42 @@ for {set round 0} {$round < 3} {incr round} {
   detailed_placement
 }
 
+# UNLOADED CLOCK BUFFERS
+# A split whose far sinks were all of a net's sinks leaves the net's own buffer driving nothing (eight such buffers
+# in run 14: two at the top and six in the selector). Each clock buffer without a load is removed, and so is a buffer
+# that then feeds nothing.
+proc remove_unloaded_clock_buffers {} {
+  global block
+  set removed 0
+  while 1 {
+    set found {}
+    foreach inst [$block getInsts] {
+      if {![string match BUF* [[$inst getMaster] getName]]} {
+        continue
+      }
+      set net [[$inst findITerm Y] getNet]
+      if {$net eq "NULL" || [$net getSigType] ne "CLOCK"} {
+        continue
+      }
+      if {[llength [$net getBTerms]] == 0 && [llength [$net getITerms]] == 1} {
+        lappend found $inst
+      }
+    }
+    if {![llength $found]} {
+      break
+    }
+    foreach inst $found {
+      set net [[$inst findITerm Y] getNet]
+      puts "clock buffer without a load removed: [$inst getName] on [[[$inst findITerm A] getNet] getName]"
+      odb::dbInst_destroy $inst
+      odb::dbNet_destroy $net
+      incr removed
+    }
+  }
+  return $removed
+}
+puts "clock buffers without a load removed: [remove_unloaded_clock_buffers]"
+
 # PORT BUDGETS
 # The SDC measures its port delays from the mean clock arrival once the tree is built.
 estimate_parasitics -placement

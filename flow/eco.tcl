@@ -1,7 +1,7 @@
 source $::env(FLOW_DIR)/corners.tcl
 source $::env(FLOW_DIR)/modes.tcl
 
-read_extracted 6_4_eco_before
+read_extracted_apart 6_4_eco_before $::env(INPUT)
 reports 6_4_eco_before
 
 # PLACEMENT BEFORE THE CHANGE
@@ -80,6 +80,7 @@ proc release_touched_nets {} {
     }
   }
   puts "nets released for routing: [dict size $touched]"
+  return $touched
 }
 
 # REPAIR
@@ -94,18 +95,24 @@ global_route -start_incremental -allow_congestion
 mode shift
 # The delay cells are barred from electrical repair, which took an HB1 as a repeater on the top's broadcast (615 ps of
 # slew at SS, run 09); hold repair gets them back.
-# The slew margin is in percent of the 320 ps limit. The route below lays every wire again, which changes a long net's
-# neighbours but not its length: on the top of run 12 a 171 um load-bus net from a BUFx3 kept its resistance and
-# went from 28.8 to 37.0 fF, and its far-end slew at SS from 236 to 336 ps (42% up). The top's buses run 100 to
-# 380 um between stations, so the top repairs every net over 320 / 1.42 = 225 ps, a margin of 30%. The partitions'
-# nets are at most a tile's height, and their worst slew after the route was 269 and 270 ps (run 12).
-set slew_margin [dict get {knn_tile 15 knn_selector 15 knn_top 30} $level]
+# The slew margin is in percent of the 320 ps limit. Nets that keep their wires still gain slew across the ECO: from the
+# input to the routed output of run 12's databases, the worst such pin over 160 ps rose 0.3% on the tile, 8.4% on
+# the selector and 29% on the top (a station's D pin, 197 to 254 ps). Where the route below falls back to laying every
+# wire again, a long net gains more: on the top of run 12 a 171 um load-bus net went from 236 to 336 ps (42%). A net
+# repaired to 320 x 0.70 = 224 ps stays under the limit after either (224 x 1.42 = 318 ps), so every level takes a
+# margin of 30%.
+set slew_margin 30
 set_dont_use $delay_cells
 repair_design -slew_margin $slew_margin -cap_margin 10
 unset_dont_use $delay_cells
 repair_timing -hold -setup_margin 5 -hold_margin $hold_margin -verbose
 mode func
-repair_timing -setup -hold -setup_margin 5 -hold_margin $hold_margin -verbose
+
+# Setup repair takes no delay cell either, and hold repair after it gets them back.
+set_dont_use $delay_cells
+repair_timing -setup -setup_margin 5 -verbose
+unset_dont_use $delay_cells
+repair_timing -hold -setup_margin 5 -hold_margin $hold_margin -verbose
 
 # Repair leaves a register that an input port drives directly, so it gets a delay cell in front of its D pin.
 set index 0
@@ -124,7 +131,7 @@ foreach path [find_timing_paths -path_delay min -group_path_count 500 -slack_max
 }
 puts "port hold cells: $index"
 legalize_change
-release_touched_nets
+set released [release_touched_nets]
 global_route -end_incremental -allow_congestion -congestion_report_file 6_4_eco_congestion.rpt
 global_connect
 
@@ -136,34 +143,157 @@ foreach inst [$block getInsts] {
 }
 puts "cells new, moved or resized: $changed"
 
+
 # DETAILED ROUTE
-# The detailed router does not take a routed partition's wires as they stand: given the released nets alone it
-# crashed on the tile and reported a million violations on the selector (run 09). Every signal wire is therefore
-# taken up, and the router works from the global routes, which changed only for the released nets. A level that
-# repair left unchanged keeps its wires.
-if {$changed > 0} {
-  foreach net [$block getNets] {
-    if {![$net isSpecial] && [$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
+# Only the released nets are without wires, and the router keeps every other net as it stands. Each detailed route
+# runs in an OpenROAD session of its own, which reads the database that the previous session wrote: a route that the
+# router stopped on a pin without an access point (DRT-1231) leaves state behind it for the rest of its session, and
+# every later route of that session ended at the stopped route's violations (run 15). This session can not read a
+# database back, so a last session extracts the routed level and writes its reports.
+source $::env(FLOW_DIR)/eco_common.tcl
+
+set route_report [open 6_4_eco.route w]
+puts $route_report "cells_changed $changed"
+set slews_before [route_point $route_report before_route]
+close $route_report
+set released [dict map {name net} $released {string cat 1}]
+write_state 6_4_eco_before.state [dict create slews $slews_before wires [wire_signatures]]
+unset slews_before
+write_db 6_4_eco_unrouted.odb
+
+set route_sessions 0
+set access_nets 0
+set access_retries 0
+set violation_rounds 0
+set violation_nets 0
+set full_reroute 0
+set violations 0
+
+# One route session. RELEASE is none, violations:REPORT (the nets that the router's violation report names lose their
+# wires first) or all (every signal wire is taken up first). Returns the status that the session wrote.
+proc route_session {input release} {
+  global route_sessions
+  incr route_sessions
+  set name 6_4_eco_route_$route_sessions
+  file delete -force $name.status $name.odb
+  set ::env(INPUT) $input
+  set ::env(ECO_OUTPUT) $name.odb
+  set ::env(ECO_RELEASE) $release
+  set ::env(ECO_STATUS) $name.status
+  set ::env(ECO_DRC) ${name}_drc.rpt
+  puts "route session $route_sessions on $input, release $release"
+  if {[catch {exec openroad -no_init -exit -threads $::env(THREADS) -log $name.log $::env(FLOW_DIR)/eco_route.tcl \
+      >@ stdout 2>@ stderr} message]} {
+    puts "route session $route_sessions: $message"
+  }
+  if {[catch {exec $::env(ROOT)/scripts/check_log.sh $name.log} message]} {
+    error "route session $route_sessions: $message"
+  }
+  if {![file exists $name.status]} {
+    error "route session $route_sessions ended without a status (see $name.log)"
+  }
+  set status [read_state $name.status]
+  dict set status output $name.odb
+  return $status
+}
+
+# Routes the level from INPUT. A pin without an access point releases its net in the stopped session, which writes the
+# database, and a new session routes that, at most three times. Returns the status of the last session.
+proc route_level {input release} {
+  global released access_nets access_retries violation_nets
+  while 1 {
+    set status [route_session $input $release]
+    foreach name [dict get $status released] {
+      dict set released $name 1
+    }
+    incr violation_nets [dict get $status violation_nets]
+    switch [dict get $status result] {
+      routed -
+      none_named {
+        return $status
+      }
+      access {
+        if {[incr access_retries] > 3} {
+          error "ECO route failed: a pin without an access point after three retries"
+        }
+        incr access_nets [llength [dict get $status access_nets]]
+        puts "pins without access point: [llength [dict get $status access_nets]] nets released, route again"
+        set input [dict get $status output]
+        set release none
+      }
+      default {
+        error "ECO route failed: [dict get $status message]"
+      }
     }
   }
-  detailed_route \
-    -output_drc 6_4_eco_drc.rpt \
-    -droute_end_iter 20 \
-    -verbose 1
 }
 
-# Extraction rewrites the wires and drops the router's patches, so the routed database is written first. An
-# unchanged level lost its patches to the first extraction and keeps its input.
+# Where violations remain, the nets that they name lose their wires and the level is routed again, twice at most. If
+# that does not clear them, every signal wire is taken up and the level is routed again from its global routes, as
+# runs 09 to 14 did; the record says so.
+set routed 6_4_eco_unrouted.odb
+set route_start [clock seconds]
 if {$changed > 0} {
-  write_db $::env(OUTPUT)
-} else {
-  file copy -force $::env(INPUT) $::env(OUTPUT)
+  set status [route_level $routed none]
+  set routed [dict get $status output]
+  set violations [dict get $status violations]
+  while {$violations > 0 && $violation_rounds < 2} {
+    incr violation_rounds
+    set named_before $violation_nets
+    set status [route_level $routed violations:[dict get $status drc]]
+    if {[dict get $status result] eq "none_named"} {
+      puts "router violations: $violations, and the violation report names no signal net of the level"
+      break
+    }
+    puts "router violations: $violations, [expr {$violation_nets - $named_before}] nets named in them released,\
+      routed again"
+    set routed [dict get $status output]
+    set violations [dict get $status violations]
+  }
+  if {$violations > 0} {
+    puts "router violations: $violations after $violation_rounds rounds, every signal wire taken up"
+    set full_reroute 1
+    set status [route_level $routed all]
+    set routed [dict get $status output]
+    set violations [dict get $status violations]
+  }
 }
+set route_seconds [expr {[clock seconds] - $route_start}]
+
 set report [open 6_4_eco.drc w]
-puts $report "router_violations [expr {$changed > 0 ? [detailed_route_num_drvs] : "unchanged"}]"
+puts $report "router_violations $violations"
 close $report
 
+set route_report [open 6_4_eco.route a]
+puts $route_report "route_sessions $route_sessions"
+puts $route_report "nets_released [dict size $released]"
+puts $route_report "nets_released_for_access $access_nets"
+puts $route_report "access_retries $access_retries"
+puts $route_report "violation_rounds $violation_rounds"
+puts $route_report "nets_released_for_violations $violation_nets"
+puts $route_report "full_reroute $full_reroute"
+puts $route_report "router_violations $violations"
+puts $route_report "route_seconds $route_seconds"
+close $route_report
+if {$violations > 0} {
+  error "ECO route left $violations violations"
+}
+
 # TIMING AFTER THE CHANGE
-read_extracted 6_4_eco_after
-reports 6_4_eco
+# The last session reads the routed database, counts the nets whose wires changed, extracts it and writes the
+# reports and the rest of the record. The checkpoint is the routed database as the router wrote it.
+write_state 6_4_eco_released.state [dict keys $released]
+set ::env(INPUT) $routed
+if {[catch {exec openroad -no_init -exit -threads $::env(THREADS) -log 6_4_eco_after.log \
+    $::env(FLOW_DIR)/eco_after.tcl >@ stdout 2>@ stderr} message]} {
+  error "the session after the ECO route failed: $message (see 6_4_eco_after.log)"
+}
+if {[catch {exec $::env(ROOT)/scripts/check_log.sh 6_4_eco_after.log} message]} {
+  error $message
+}
+file copy -force $routed $::env(OUTPUT)
+for {set index 1} {$index <= $route_sessions} {incr index} {
+  if {"6_4_eco_route_$index.odb" ne $routed} {
+    file delete -force 6_4_eco_route_$index.odb
+  }
+}

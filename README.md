@@ -26,10 +26,11 @@ signoff` runs passed. The five partition inputs that run 12 left over the
 limit in its view. Run 14 is not a release: three rows stay open in
 `signoff/pending`, the locked cell-count limits, the clock balance of the
 top's registers facing tile 0 (the clock tree is still the builder's), and
-the interface's block time at N 64 and D 40. The RTL, constraints, flow
-and scripts of this checkout are those of `b0304dd`: the ECO route tried in
-run 15 was taken back out, and later commits change records, documents and
-`signoff/pending` only.
+the interface's block time at N 64 and D 40. The RTL, constraints and scripts
+of this checkout are those of `b0304dd`. Its flow differs in two stages, and
+no clean run of it has finished yet: the clock tree stage removes clock
+buffers left without a load, and the ECO stage routes only what it touched,
+each detailed route in an OpenROAD session of its own (below).
 
 ## RTL freeze
 
@@ -106,15 +107,27 @@ Other targets:
   its back end their routed views, which `make abstract-final-tile
   abstract-final-selector` writes one corner a session.
 * The back end of each level runs clock tree, global route, detailed route,
-  ECO, touch-up, finish and GDS. The ECO stage repairs the routed level on
-  its extracted parasitics at SS and FF, in both modes, with incremental
-  global routing of the nets it touched; the detailed router then routes the
-  whole level again from those global routes, because it could not take the
-  other nets' wires as they stood (runs 09 and 11). Run 15 routed only the
-  released nets: the partitions routed clean and gained slack, but the top's
-  route was cut short by a pin without access point and the routes after it
-  in the same session kept its 2,083 violations; the same route in a new
-  session routed clean (`runs/15_eco_route.rst`). A level that repair
+  ECO, touch-up, finish and GDS. The clock tree stage removes any clock
+  buffer that its slow-net split left without a load. The ECO stage repairs
+  the routed level on its extracted parasitics at SS and FF, in both modes,
+  with incremental global routing of the nets it touched; setup repair takes
+  no delay cell, and electrical repair keeps one slew margin of 30% at every
+  level. The extraction runs in an OpenROAD session of its own, because
+  extraction rewrites a database's wires and drops the router's patches.
+  The detailed router then routes only the released nets and keeps every
+  other net's wires, each route in a session of its own that reads the
+  database the previous one wrote: in run 15 a route that the router stopped
+  on a pin without an access point (DRT-1231) left its 2,083 violations to
+  every later route of the same session (`runs/15_eco_route.rst`). Such a
+  pin's net is released and a new session routes again. Where violations
+  remain, the nets that the router's report names are released and routed
+  again, twice at most; after that the stage takes up every signal wire and
+  routes the level again from its global routes, as runs 09 to 14 did, and
+  says so. It stops if the router still leaves a violation or an unrouted
+  net. A last session reads the routed database, extracts it and writes
+  `6_4_eco.route`: the nets released and rewired, the route sessions and
+  rounds, whether the whole level was routed again, and the slack and worst
+  slew before and after the route. A level that repair
   leaves unchanged keeps its wires. The touch-up stage mends the misses left
   after that route by moving cells between SLVT, LVT and RVT, which share
   footprint and pins, so no wire changes (run 11).
