@@ -1,3 +1,66 @@
+# SLOW TREE NETS
+# The builder leaves some of the top's tree nets with leaf buffers up to 90 um apart. In run 16 the input of a leaf
+# buffer on clknet_4_8_0_clk read 216 ps of slew at SS after routing (200 ps on placement wires here), and the ingress
+# registers behind it were clocked 48.4 ps after the mean, past sign-off's port skew bound of 46.9 ps. Where a tree
+# buffer's input on the register tree reads more than 70 ps at SS on placement wires, the tree buffers beyond half the
+# farthest one's distance from the net's driver move to a buffer of their own at their centre, driven from that
+# driver's input, so that they keep about their latency. This runs before the partitions' taps and the register
+# tree's delay are matched below.
+proc split_slow_tree_nets {bound_ps round} {
+  global block
+  set micron [$block getDbUnitsPerMicron]
+  set_propagated_clock [all_clocks]
+  estimate_parasitics -placement
+  set split 0
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK" || ![string match clknet_* [$net getName]]} {
+      continue
+    }
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
+      continue
+    }
+    lassign [$driver getAvgXY] found driver_x driver_y
+    set sinks {}
+    set worst 0.0
+    foreach iterm [$net getITerms] {
+      if {$iterm eq $driver || ![$iterm isInputSignal] || ![string match BUF* [[[$iterm getInst] getMaster] getName]]} {
+        continue
+      }
+      set pin [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+      set worst [expr {max($worst, [get_property $pin slew_max])}]
+      lassign [$iterm getAvgXY] found x y
+      lappend sinks [list $pin [expr {abs($x - $driver_x) + abs($y - $driver_y)}] $x $y]
+    }
+    if {[llength $sinks] < 2 || $worst <= $bound_ps} {
+      continue
+    }
+    set farthest [tcl::mathfunc::max {*}[lmap sink $sinks {lindex $sink 1}]]
+    set far [lmap sink $sinks {expr {[lindex $sink 1] > 0.5 * $farthest ? $sink : [continue]}}]
+    set x [expr {double([::tcl::mathop::+ {*}[lmap sink $far {lindex $sink 2}]]) / [llength $far]}]
+    set y [expr {double([::tcl::mathop::+ {*}[lmap sink $far {lindex $sink 3}]]) / [llength $far]}]
+    insert_buffer -buffer_cell BUFx12_ASAP7_75t_L -load_pins [lmap sink $far {lindex $sink 0}] \
+      -location [list [expr {$x / $micron}] [expr {$y / $micron}]] -buffer_name tree_split_${round}_$split \
+      -net_name tree_split_${round}_${split}_net
+    set new_net [[sta::sta_to_db_pin [lindex $far 0 0]] getNet]
+    $new_net setSigType CLOCK
+    set buffer [[$new_net getFirstOutput] getInst]
+    set source [[[$driver getInst] findITerm A] getNet]
+    [$buffer findITerm A] disconnect
+    [$buffer findITerm A] connect $source
+    puts [format "%s: worst tree buffer input slew %.1f ps, %d of %d tree buffers moved to %s on %s" [$net getName] \
+      $worst [llength $far] [llength $sinks] [$buffer getName] [$source getName]]
+    incr split
+  }
+  return $split
+}
+for {set round 0} {$round < 2} {incr round} {
+  if {[split_slow_tree_nets 70 $round] == 0} {
+    break
+  }
+  detailed_placement
+}
+
 # PARTITION CLOCK PINS
 # A partition's registers are clocked its own mean latency after its clock pin, which is close to the top's whole
 # insertion delay. Each pin therefore gets a buffer of its own straight on the clock port's net, ahead of the tree.
