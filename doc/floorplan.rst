@@ -309,13 +309,19 @@ buffers ahead of them, and clock buffers moved to a faster threshold voltage
 after routing. The clock report of that run gives the figures below (ps, mean
 arrival at the registers, with the spread of the port registers around it).
 
-==============  ==========  ==========  =================================  ===========================
+==============  ==========  ==========  ==================================  ===========================
 level           mean at SS  mean at FF  port registers, furthest from mean  registers
-==============  ==========  ==========  =================================  ===========================
-knn_tile        296.7       175.2       25.6 (SS), 23.4 (FF)               3,373, of which 640 at ports
-knn_selector    266.2       158.6       39.1 (SS), 20.5 (FF)               5,843, of which 905 at ports
-knn_top         420.1       255.6       36.8 (SS), 44.0 (FF)               3,493, of which 793 at ports
-==============  ==========  ==========  =================================  ===========================
+==============  ==========  ==========  ==================================  ===========================
+knn_tile        296.7       175.2       25.6 (SS), 23.4 (FF)                3,373, of which 640 at ports
+knn_selector    266.2       158.6       39.1 (SS), 20.5 (FF)                5,843, of which 905 at ports
+knn_top         420.1       255.6       36.8 (SS), 44.0 (FF)                3,493, of which 793 at ports
+==============  ==========  ==========  ==================================  ===========================
+
+Run 16 added two more mends to the same tree: the top splits tree nets whose
+buffer inputs read over 70 ps at SS on placement wires (one had left a leaf
+buffer's input at 216 ps after routing and two ingress registers past the
+port skew bound), and every level removes clock buffers left without a load.
+Its touch-up swapped no clock buffer. Its figures are in the run's record.
 
 The budgets allow a port register 10 ps from its level's mean (see the
 budgets note, Earliest arrival), and sign-off holds the port skew to 5% of the

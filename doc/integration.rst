@@ -188,7 +188,11 @@ parasitics and names the kind and level of each. It fails on a driver of no
 known kind and on a count other than flat timing's. On the sign-off outputs of
 run 12 it gave the table below, with the four tiles counted together. Run 14
 counted 1,956: the top has 178 dummy loads (three more) and two clock split
-buffers without sinks, the partitions are as in run 12 (``runs/14_clean_checkout.rst``).
+buffers without sinks, the partitions are as in run 12 (``runs/14_clean_checkout.rst``). Run 16 counted
+1,948, flat timing and ``make unloaded-drivers`` alike: the clock tree stage
+now removes a clock buffer left without a load, so the six of the selector
+and the two of the top are gone, and the top has 178 dummy loads
+(``runs/16_session_route.rst``).
 
 =============================================  =====  =====  ========  =====
 kind                                           top    tiles  selector  total
@@ -236,8 +240,9 @@ The other kinds are cells that serve no function:
   buffer keeps its input on the tree and drives nothing. Six BUFx12 are left
   so in the selector (``clock_split_0_4``, ``0_6``, ``1_1``, ``1_3``, ``1_4``
   and ``1_5``), and they still switch with the clock. The tile has none; the
-  top had none in run 12 and two in run 14. This is a flaw of the flow's
-  clock tree stage, still open.
+  top had none in run 12 and two in run 14. Since commit ``d067f8a`` the
+  clock tree stage removes every clock buffer without a load, and any buffer
+  that then feeds nothing; run 16 has none.
 
 The kinds were read at SS only. The FF run of flat timing counts the same
 1,951, from the same netlists. ``make unloaded-drivers-fails`` gives the script

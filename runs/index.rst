@@ -233,9 +233,19 @@ hold is unrepaired. Area is the standard-cell area of the level, macros aside.
      - 
      - 0; 0; top 2,083 after the ECO
      - 
+   * - 16
+     - every level
+     - ``d067f8a``, top from its clock tree on ``40ec85a``
+     - clean checkout with the ECO route one OpenROAD session a route (selector's DRT-1231 retried in a new session, every level routed clean); top failed port skew by 1.5 ps, slow tree nets split, top rebuilt; every level SIGNOFF PASS, every own check passing
+     - +17.6 (tile); +11.6 (selector); +19.0 (top)
+     - 0; 0; 0
+     - +10.1; +10.0; +10.1 (FF)
+     - 0; 0; 0
+     - 0; DRC clean at every level
+     - 3,005; 4,960; 2,409
 
 Records: ``01_columns.rst``, ``02_selector_fanout.rst``, ``03_placement.rst``,
 ``04_partition_back_end.rst``, ``05_selector_on_track.rst``,
-``06_first_full_pass.rst``, ``07_top_routed.rst``, ``08_partial_rebuild.rst``, ``09_budgets_and_eco.rst``, ``10_power_grid.rst``, ``11_touch_up.rst``, ``12_release.rst``, ``13_repeat.rst``, ``14_clean_checkout.rst``, ``15_eco_route.rst``. The sign-off command's main
+``06_first_full_pass.rst``, ``07_top_routed.rst``, ``08_partial_rebuild.rst``, ``09_budgets_and_eco.rst``, ``10_power_grid.rst``, ``11_touch_up.rst``, ``12_release.rst``, ``13_repeat.rst``, ``14_clean_checkout.rst``, ``15_eco_route.rst``, ``16_session_route.rst``. The sign-off command's main
 figures of each level are kept in ``signoff.csv``, which ``signoff run
 --record`` writes.

@@ -7,30 +7,32 @@ distance less the query's own norm. It is built in ASAP7 at 1,066 MHz (938 ps)
 as a top, `knn_top`, with two kinds of hardened partition: four distance tiles
 (`knn_tile`) and one selector (`knn_selector`), 41 SRAM macros in all.
 
-![Top after routing, run 14](runs/knn_top_final.png)
-![Tile after routing, run 14](runs/knn_tile_final.png)
-![Selector after routing, run 14](runs/knn_selector_final.png)
+![Top after routing, run 16](runs/knn_top_final.png)
+![Tile after routing, run 16](runs/knn_tile_final.png)
+![Selector after routing, run 16](runs/knn_selector_final.png)
 
 **Status: release 1.0 (run 12); every level signed off again (SIGNOFF
-PASS) in run 14, a clean-checkout build of commit `b0304dd`.** Run 12 rebuilt
-every level from an empty build folder on a clean checkout
-(`runs/12_release.rst`; release note in `doc/release-1.0.rst`). Run 14 did
-the same on commit `b0304dd`, whose flow keeps each partition's reset copy
-under its reset pin, places repeaters on the scan inputs, and gives the
-partitions' timing views input transition limits (`runs/14_clean_checkout.rst`).
-It gave SIGNOFF PASS on the tile, the selector and the top, with setup
-+14.1, +7.5 and +9.8 ps at SS, hold +10.0, +5.6 and +10.0 ps at FF and
-static IR drop 0.37%, 0.47% and 1.84%, and every own check that `make
-signoff` runs passed. The five partition inputs that run 12 left over the
-320 ps slew limit read 21 to 32 ps at SS, and no partition input is over the
-limit in its view. Run 14 is not a release: three rows stay open in
-`signoff/pending`, the locked cell-count limits, the clock balance of the
-top's registers facing tile 0 (the clock tree is still the builder's), and
-the interface's block time at N 64 and D 40. The RTL, constraints and scripts
-of this checkout are those of `b0304dd`. Its flow differs in two stages, and
-no clean run of it has finished yet: the clock tree stage removes clock
-buffers left without a load, and the ECO stage routes only what it touched,
-each detailed route in an OpenROAD session of its own (below).
+PASS) in run 16, a clean-checkout build of this flow (commits `d067f8a`
+and `40ec85a`).** Run 12 rebuilt every level from an empty build folder on a
+clean checkout (`runs/12_release.rst`; release note in
+`doc/release-1.0.rst`). Run 14 did the same on commit `b0304dd`, whose flow
+keeps each partition's reset copy under its reset pin, places repeaters on
+the scan inputs, and gives the partitions' timing views input transition
+limits (`runs/14_clean_checkout.rst`). Run 16 (`runs/16_session_route.rst`)
+built every level from an empty build folder on a clean clone of
+`d067f8a`, whose ECO routes only the nets it touched, each detailed route in
+an OpenROAD session of its own, and whose clock tree stage removes buffers
+left without a load. Its top failed sign-off's port skew by 1.5 ps; commit
+`40ec85a` splits the top's slow clock tree nets, and the top alone was
+rebuilt from its clock tree in the same folder. It gave SIGNOFF PASS on the
+tile, the selector and the top, with setup +17.6, +11.6 and +19.0 ps at SS,
+hold +10.1, +10.0 and +10.1 ps at FF and static IR drop 0.37%, 0.47% and
+1.83%, and every own check that `make signoff` runs passed. Run 16 is not a
+release: three rows stay open in `signoff/pending`, the locked cell-count
+limits, the clock balance of the port registers (the clock tree is still
+the builder's, with the flow's splits), and the interface's block time at
+N 64 and D 40. The RTL, constraints and scripts of this checkout are those
+of `b0304dd`; its flow is run 16's.
 
 ## RTL freeze
 
@@ -52,7 +54,8 @@ Figures from the runs named; records are in `runs/`. Run 12, the release
 run, rebuilt every level from the RTL of commit `2652486` (with the
 simulation-only assertion guard above) with the flow of commit `79ddef7`, as
 its record says. Run 14 rebuilt every level from the same RTL with the flow
-of commit `b0304dd`.
+of commit `b0304dd`, and run 16 with the flow of commits `d067f8a` and
+`40ec85a` (the top from its clock tree on the second).
 
 | target | limit | measured | run |
 |---|---|---|---|
@@ -60,27 +63,27 @@ of commit `b0304dd`.
 | query broadcast, bank read to first array row | equal, at most 6 cycles | 4, 4, 4, 4 | `make latency`, commit `2652486` |
 | row fetch, request to data at the selector | at most 8 cycles | 6, 4, 4, 6 (tiles 0 to 3) | `make latency`, commit `2652486` |
 | accept-or-drop compare | one cycle | 1 | `make latency`, commit `2652486` |
-| latencies on the routed netlists | equal to the RTL's | broadcast 4, 4, 4, 4 and fetch 6, 4, 4, 6, equal | run 14, `make latency-netlist` |
+| latencies on the routed netlists | equal to the RTL's | broadcast 4, 4, 4, 4 and fetch 6, 4, 4, 6, equal | run 16, `make latency-netlist` |
 | logic cells after synthesis | about 19,000 / 21,000 / 12,000 | tile 15,632, selector 29,608, top 12,260 | run 06 |
-| die area | at most 19,575 / 11,855 / 121,600 um2 | 19,561 / 11,845 / 121,535 um2 | run 14 sign-off runs |
-| utilization at the floorplan | 54% tile, 52% selector | 54.0%, 52.0% | runs 09 to 14, `2_floorplan.area` (run 14: `make plan-checks`) |
-| SLVT share | at most 35% of cells | tile 0.6%, selector 0.8%, top 0.7% (routed) | run 14, `make check-vt-final` |
-| RTL coverage by the bench | 90% of lines and branches | tile 100% of lines and branches; selector 100% and 99.2%; top bench 99.75% and 99.40% | run 14 sign-off runs |
-| mutants caught | the sign-off bars | check passes at every level: tile 27 of 30 and 19 of 20 in control logic, selector 29 of 30 and 17 of 20, top 29 of 30 and 20 of 20; the top's survivor and the partitions' eight (tile 0, 23, 28, 106; selector 1, 93, 95, 102) are proved unable to change a port or register value in `doc/verification.rst` | run 14 sign-off runs |
-| scan shift, every chain | pattern out after the chain length | all 12 chains of the three routed levels pass (lengths in `doc/integration.rst`) | run 14, `make scan-sim-routed` |
+| die area | at most 19,575 / 11,855 / 121,600 um2 | 19,561 / 11,845 / 121,535 um2 | run 16 sign-off runs |
+| utilization at the floorplan | 54% tile, 52% selector | 54.0%, 52.0% | runs 09 to 16, `2_floorplan.area` (run 16: `make plan-checks`) |
+| SLVT share | at most 35% of cells | tile 0.6%, selector 0.8%, top 0.8% (routed) | run 16, `make plan-checks` |
+| RTL coverage by the bench | 90% of lines and branches | tile 100% of lines and branches; selector 100% and 99.2%; top bench 99.75% and 99.40% | run 16 sign-off runs |
+| mutants caught | the sign-off bars | check passes at every level: tile 27 of 30 and 19 of 20 in control logic, selector 29 of 30 and 17 of 20, top 29 of 30 and 20 of 20; the top's survivor and the partitions' eight (tile 0, 23, 28, 106; selector 1, 93, 95, 102) are proved unable to change a port or register value in `doc/verification.rst` | run 16 sign-off runs |
+| scan shift, every chain | pattern out after the chain length | all 12 chains of the three routed levels pass (lengths in `doc/integration.rst`) | run 16, `make scan-sim-routed` |
 | control outputs after reset, four-state | none unknown | 33 signals known | `make reset-x`, commit `2652486` |
-| setup at SS, extracted, mode func | no negative slack | tile +14.1 ps, selector +7.5 ps, top +9.8 ps | run 14 sign-off runs |
-| hold at FF, extracted | no negative slack | tile +10.0 ps, selector +5.6 ps, top +10.0 ps | run 14 sign-off runs |
-| clock-pin slew at TT | at most 60 ps | tile 50.7 ps, selector 59.3 ps, top 51.8 ps | run 14 sign-off runs |
-| data slew and capacitance | Liberty's and the SDC's limits | passes at every level; worst slew at SS 268.7, 270.2 and 300.7 ps against 320; every one of the 2,594 partition inputs at the top within the limit of its view, worst 197.3 ps, least margin 91.1 ps | run 14 sign-off runs; `make partition-pins` |
-| static IR drop | 2.25% top, 0.75% per partition | tile 0.37%, selector 0.47%, top 1.84% | run 14 sign-off runs |
-| router violations | none | 0 at every level | run 14 sign-off runs |
-| DRC and LVS | clean (ASAP7: no class beyond a stock block's) | both pass at every level | run 14 sign-off runs |
-| flat timing across the levels, both modes | no negative slack | func: +7.5 ps setup at SS, +4.4 ps hold at FF; shift: +4.4 ps hold at FF | run 14, `make flat-timing` |
-| south-edge pin order of the routed top | the router's order | all 417 pins in order | run 14, `make check-pin-order` |
-| bus plan of the routed top | latencies as specified; reset within 25 um of its copy, scan segments at most 100 um | 20 buses traced; broadcast 4 at every tile, fetch 6, 4, 4, 6; reset wires 4.8 to 6.3 um, longest scan segment 78.2 um | run 14, `make bus-plan` |
-| clock arrival at port registers | within the 10 ps that the port budgets allow | port registers up to 25.6 ps (tile) and 39.1 ps (selector) from the mean of all registers at SS, 23.4 and 20.5 ps at FF; top registers facing tile 0 29.4 ps late at SS and 25.9 ps at FF; sign-off's port skew check passes at every level | run 14, `make clock-report` |
-| sign-off verdict | SIGNOFF PASS | tile, selector and top PASS | run 14 |
+| setup at SS, extracted, mode func | no negative slack | tile +17.6 ps, selector +11.6 ps, top +19.0 ps | run 16 sign-off runs |
+| hold at FF, extracted | no negative slack | tile +10.1 ps, selector +10.0 ps, top +10.1 ps | run 16 sign-off runs |
+| clock-pin slew at TT | at most 60 ps | tile 50.8 ps, selector 59.1 ps, top 48.9 ps | run 16 sign-off runs |
+| data slew and capacitance | Liberty's and the SDC's limits | passes at every level; worst slew at SS 223.8, 237.0 and 304.6 ps against 320; every one of the 2,594 partition inputs at the top within the limit of its view, worst 201.4 ps, least margin 90.9 ps | run 16 sign-off runs; `make partition-pins` |
+| static IR drop | 2.25% top, 0.75% per partition | tile 0.37%, selector 0.47%, top 1.83% | run 16 sign-off runs |
+| router violations | none | 0 at every level | run 16 sign-off runs |
+| DRC and LVS | clean (ASAP7: no class beyond a stock block's) | both pass at every level | run 16 sign-off runs |
+| flat timing across the levels, both modes | no negative slack | func: +13.8 ps setup at SS, +10.0 ps hold at FF; shift: +10.0 ps hold at FF | run 16, `make flat-timing` |
+| south-edge pin order of the routed top | the router's order | all 417 pins in order | run 16, `make check-pin-order` |
+| bus plan of the routed top | latencies as specified; reset within 25 um of its copy, scan segments at most 100 um | 20 buses traced; broadcast 4 at every tile, fetch 6, 4, 4, 6; reset wires 4.8 to 6.3 um, longest scan segment 78.2 um | run 16, `make bus-plan` |
+| clock arrival at port registers | within the 10 ps that the port budgets allow | port registers up to 25.1 ps (tile), 35.4 ps (selector) and 37.4 ps (top) from the mean of all registers at SS, 24.7, 19.7 and 31.2 ps at FF; the top's registers facing a partition up to 26.9 ps (tile 1) from that partition's registers at SS and 20.3 ps at FF (tile 0: 4.2 and 8.3 ps); sign-off's port skew check passes at every level, the top's with 9.4 ps to spare at SS; no clock buffer swapped after routing | run 16, `make clock-report` |
+| sign-off verdict | SIGNOFF PASS | tile, selector and top PASS | run 16 |
 
 ## Building and testing
 
@@ -94,7 +97,8 @@ the runs that show the project's own checks failing on broken inputs.
 Measured on a clean clone of commit `1566925` with an empty HOME and the
 default environment (`THREADS=8`) on an otherwise idle machine, `.ci/run`
 passed its 16 checks in 18.9 minutes (1,131 s); beside a full build, on
-commit `b0304dd`, it took 22.1 minutes (1,324 s).
+commit `b0304dd`, it took 22.1 minutes (1,324 s), and on commit `40ec85a`,
+beside the top's back end of run 16, 16.7 minutes (1,003 s).
 
 Other targets:
 
