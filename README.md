@@ -112,7 +112,8 @@ Other targets:
   abstract-final-selector` writes one corner a session.
 * The back end of each level runs clock tree, global route, detailed route,
   ECO, touch-up, finish and GDS. The clock tree stage removes any clock
-  buffer that its slow-net split left without a load. The ECO stage repairs
+  buffer that its slow-net split left without a load; at the top it also
+  splits tree nets whose buffer inputs read over 70 ps at SS (run 16). The ECO stage repairs
   the routed level on its extracted parasitics at SS and FF, in both modes,
   with incremental global routing of the nets it touched; setup repair takes
   no delay cell, and electrical repair keeps one slew margin of 30% at every
