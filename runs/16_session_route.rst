@@ -197,14 +197,16 @@ Slew margin
 The margin of 30% was set in run 12, when the ECO laid every wire again and
 a long load-bus net at the top gained 42% of slew with its length unchanged.
 With only the touched nets rerouted, the largest growth on a kept net over
-100 ps was 6.5% on the tile, 28.5% on the selector and 57.3% on the top
-(``place2587/A``, 88.3 to 138.9 ps) in this run's first top, and 86.7% on
-the development top (a station's D pin, 67.3 to 125.7 ps). Those are pins
-whose nets kept their wires while a neighbour's changed, or whose driver
-was resized; every one of them ends below 140 ps, far under the 320 ps
-limit, and the worst slew after each level's route was 223.8, 246.7 and
-253.7 ps. The growth does not scale with a pin's slew, so the record does
-not support a smaller single margin; the flow keeps 30% at every level.
+100 ps was 6.5% on the tile (142.2 to 151.4 ps), 28.5% on the selector
+(91.0 to 116.9 ps) and 83.3% on the top of pass 2
+(``u_load_station3/_405_/D``, 118.8 to 217.8 ps); the first top read 57.3%
+(88.3 to 138.9 ps) and the development top 86.7% (67.3 to 125.7 ps). Those
+are pins whose nets kept their wires while a neighbour's changed or whose
+driver repair resized. Every one ends below 220 ps, under the 320 ps limit,
+and the worst slew after each level's route was 223.8, 246.7 and 304.6 ps
+(pass 2's top). The growth is largest on pins that start low, so it does
+not map to a margin on pins near the limit; the record does not support a
+smaller single margin, and the flow keeps 30% at every level.
 
 Development build
 -----------------
