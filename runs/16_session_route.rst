@@ -89,8 +89,10 @@ The ECO released 500 nets, routed them in one session to 0 violations in
 (5% of the period), with ``u_ingress/_13625_`` clocked at 470.1 ps against
 the mean of 421.7 ps, 2 of 794 port registers over (47.6 ps at TT, 48.0 ps
 at FF). Every other check passed, setup +5.4 ps and hold +10.0 ps. The
-touch-up had tried to speed up those registers' leaf buffer and its parent
-by their threshold voltage and kept none of the swaps.
+touch-up had picked 8 leaf buffers in its first round and one parent in its
+second to move to a faster threshold voltage, and kept 5 of those swaps; the
+leaf buffer of the two registers, ``clkbuf_leaf_102_clk``, was still LVT in
+the touched-up database, and the two registers stayed over the bound.
 
 The clock path showed the cause: the input of that leaf buffer,
 ``clkbuf_leaf_102_clk``, read 216 ps of slew at SS and arrived 69 ps after
@@ -201,12 +203,14 @@ With only the touched nets rerouted, the largest growth on a kept net over
 (91.0 to 116.9 ps) and 83.3% on the top of pass 2
 (``u_load_station3/_405_/D``, 118.8 to 217.8 ps); the first top read 57.3%
 (88.3 to 138.9 ps) and the development top 86.7% (67.3 to 125.7 ps). Those
-are pins whose nets kept their wires while a neighbour's changed or whose
-driver repair resized. Every one ends below 220 ps, under the 320 ps limit,
+pins' nets kept their wires; why their slew grew (a changed neighbour, a
+resized driver) was not read. Every one ends below 220 ps, under the 320 ps limit,
 and the worst slew after each level's route was 223.8, 246.7 and 304.6 ps
-(pass 2's top). The growth is largest on pins that start low, so it does
-not map to a margin on pins near the limit; the record does not support a
-smaller single margin, and the flow keeps 30% at every level.
+(pass 2's top). The top's worst, on ``u_load_station2/_419_/SI``, is on a
+net that kept its wires (the worst on a released net was 241.0 ps), and it
+leaves 15.4 ps under the limit. The record gives the largest growth ratio
+only, not the growth of the pins nearest the limit, so it does not support
+a smaller single margin either; the flow keeps 30% at every level.
 
 Development build
 -----------------
