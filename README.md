@@ -97,8 +97,9 @@ the runs that show the project's own checks failing on broken inputs.
 Measured on a clean clone of commit `1566925` with an empty HOME and the
 default environment (`THREADS=8`) on an otherwise idle machine, `.ci/run`
 passed its 16 checks in 18.9 minutes (1,131 s); beside a full build, on
-commit `b0304dd`, it took 22.1 minutes (1,324 s), and on commit `40ec85a`,
-beside the top's back end of run 16, 16.7 minutes (1,003 s).
+commit `b0304dd`, it took 22.1 minutes (1,324 s), on commit `40ec85a`,
+beside the top's back end of run 16, 16.7 minutes (1,003 s); and on commit
+`e83396a` on an otherwise idle machine, 18.0 minutes (1,083 s).
 
 Other targets:
 
