@@ -7,13 +7,13 @@
 # The same checkpoint convention as the front end. From the clock tree on, each session loads SS and FF together.
 # The ECO stage repairs what extraction shows on the routed database at SS and FF together and routes only the nets
 # that it touched. The touch-up stage mends the last misses by threshold-voltage swaps, with no wire changes.
-$(eval $(call stage,cts,5_place.odb,6_1_cts.odb,flow/corners.tcl flow/$$*/cts.tcl,FINAL_VIEWS))
-$(eval $(call stage,global_route,6_1_cts.odb,6_2_grt.odb,flow/corners.tcl flow/$$*/global_route.tcl,FINAL_VIEWS))
-$(eval $(call stage,route,6_2_grt.odb,6_3_route.odb,flow/corners.tcl,FINAL_VIEWS))
-$(eval $(call stage,eco,6_3_route.odb,6_4_eco.odb,flow/corners.tcl flow/modes.tcl flow/eco_common.tcl flow/eco_route.tcl flow/eco_after.tcl,FINAL_VIEWS))
-$(eval $(call stage,touch_up,6_4_eco.odb,6_5_touch.odb,flow/corners.tcl flow/modes.tcl flow/registers.tcl,FINAL_VIEWS))
-$(eval $(call stage,finish,6_5_touch.odb,6_final.odb,flow/corners.tcl,FINAL_VIEWS))
-$(eval $(call stage,report,6_final.odb,6_report.timing,flow/corners.tcl,FINAL_VIEWS))
+$(eval $(call stage,cts,5_place.odb,6_1_cts.odb,flow/corners.tcl flow/mode_constraints.tcl flow/$$*/cts.tcl,FINAL_VIEWS))
+$(eval $(call stage,global_route,6_1_cts.odb,6_2_grt.odb,flow/corners.tcl flow/mode_constraints.tcl flow/$$*/global_route.tcl,FINAL_VIEWS))
+$(eval $(call stage,route,6_2_grt.odb,6_3_route.odb,flow/corners.tcl flow/mode_constraints.tcl,FINAL_VIEWS))
+$(eval $(call stage,eco,6_3_route.odb,6_4_eco.odb,flow/corners.tcl flow/mode_constraints.tcl flow/modes.tcl flow/eco_common.tcl flow/eco_route.tcl flow/eco_after.tcl,FINAL_VIEWS))
+$(eval $(call stage,touch_up,6_4_eco.odb,6_5_touch.odb,flow/corners.tcl flow/mode_constraints.tcl flow/modes.tcl flow/registers.tcl,FINAL_VIEWS))
+$(eval $(call stage,finish,6_5_touch.odb,6_final.odb,flow/corners.tcl flow/mode_constraints.tcl,FINAL_VIEWS))
+$(eval $(call stage,report,6_final.odb,6_report.timing,flow/corners.tcl flow/mode_constraints.tcl,FINAL_VIEWS))
 
 # STREAM
 # The DEF is written beside the final database, and each fake SRAM stays an empty cell because the kit has no layout

@@ -29,7 +29,8 @@ read_db $::env(INPUT)
 if {![info exists ::MODE]} {
   set ::MODE func
 }
-read_sdc $root/constraints/$level.sdc
+source $::env(FLOW_DIR)/mode_constraints.tcl
+read_mode $root/constraints/$level.sdc $::MODE
 source $platform/setRC.tcl
 
 # The kit gives M8 and M9 no resistance, which stops grid analysis. Values from the extraction rules.

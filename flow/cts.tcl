@@ -205,7 +205,7 @@ puts "clock buffers without a load removed: [remove_unloaded_clock_buffers]"
 # The SDC measures its port delays from the mean clock arrival once the tree is built.
 estimate_parasitics -placement
 set ::clock_tree_built 1
-read_sdc $root/constraints/$level.sdc
+read_mode $root/constraints/$level.sdc func
 report_clock_skew
 write_slack 6_1_cts_before_repair.timing
 
@@ -216,14 +216,11 @@ detailed_placement
 # SHIFT MODE HOLD
 # Scan paths are only timed with the enable free. The shift constraints are read for one hold repair, and the
 # functional ones again after it.
-unset_case_analysis [get_ports scan_en]
-set ::MODE shift
-read_sdc $root/constraints/$level.sdc
+read_mode $root/constraints/$level.sdc shift
 estimate_parasitics -placement
 repair_timing -hold -hold_margin 10 -verbose
 detailed_placement
-set ::MODE func
-read_sdc $root/constraints/$level.sdc
+read_mode $root/constraints/$level.sdc func
 check_placement -verbose
 
 # REPORTS

@@ -1,6 +1,6 @@
 source $::env(FLOW_DIR)/corners.tcl
 set ::clock_tree_built 1
-read_sdc $root/constraints/$level.sdc
+read_mode $root/constraints/$level.sdc func
 
 # FILL
 # Plain fillers only, since decap cells placed after routing can break spacing to the wires. Each Vt has its own,

@@ -1,6 +1,6 @@
 source $::env(FLOW_DIR)/corners.tcl
 set ::clock_tree_built 1
-read_sdc $root/constraints/$level.sdc
+read_mode $root/constraints/$level.sdc func
 
 # TIED SRAM PINS
 # Placement gives every tied input its own tie cell, which put hundreds of tie cells in front of the register files'

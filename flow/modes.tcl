@@ -1,14 +1,10 @@
 set ::clock_tree_built 1
-read_sdc $root/constraints/$level.sdc
+read_mode $root/constraints/$level.sdc func
 
 # MODES
 proc mode {name} {
   global root level
-  set ::MODE $name
-  if {$name eq "shift"} {
-    unset_case_analysis [get_ports scan_en]
-  }
-  read_sdc $root/constraints/$level.sdc
+  read_mode $root/constraints/$level.sdc $name
 }
 
 # The SDC is read again for each mode, which also clears the worst slack that a session keeps, since that was

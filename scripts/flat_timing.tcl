@@ -118,15 +118,13 @@ if {[llength $missing]} {
 # The SRAM views are typical only, so their arcs carry twice the derate, as in each level's own run.
 set figures [list "${corner}_unannotated_nets 0" "${corner}_unloaded_drivers $unloaded"]
 set paths [open [file rootname $output].paths w]
+# Each mode is read from a clean state, and the run stops if a path exception is in force in shift.
+source [file join [file dirname [file dirname [file normalize [info script]]]] flow mode_constraints.tcl]
 set ::clock_tree_built 1
 set sta_recovery_removal_checks_enabled 1
 set sta_gated_clock_checks_enabled 1
 foreach mode {func shift} {
-  if {$mode eq "shift"} {
-    unset_case_analysis [get_ports scan_en]
-  }
-  set ::MODE $mode
-  read_sdc $::env(ROOT)/constraints/knn_top.sdc
+  read_mode $::env(ROOT)/constraints/knn_top.sdc $mode
   set_propagated_clock [all_clocks]
   set srams [get_lib_cells [lmap macro $::env(MACROS) { string cat */ $macro }]]
   set_timing_derate -early -cell_delay 0.90 $srams

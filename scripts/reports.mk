@@ -71,8 +71,10 @@ flat-timing:
 		$(REPORTS_DIR)/flat_timing_slow.txt $(REPORTS_DIR)/flat_timing_fast.txt
 
 # One copy of the sign-off outputs has a loaded net left out of the tile's parasitics, another has no selector
-# netlist. Both runs must fail.
+# netlist, and a copy of the constraints keeps the scan_in multicycle in shift. All three runs must fail.
 FLAT_BAD := $(BUILD)/tests/bad_flat
+FLAT_BAD_ROOT_RUN = SIGNOFF_DIR=$(SIGNOFF_DIR) CORNER=slow OUTPUT=$(2) ROOT=$(1) MACROS="$(FLAT_MACROS)" \
+	PARTITIONS="$(PARTITIONS_knn_top)" sta -no_init -no_splash -threads $(REPORTS_THREADS) -exit scripts/flat_timing.tcl
 
 flat-timing-fails:
 	$(PYTHON) tests/cases/bad_flat_signoff.py $(SIGNOFF_DIR) $(FLAT_BAD)
@@ -82,9 +84,16 @@ flat-timing-fails:
 	@if $(call FLAT_RUN,$(FLAT_BAD)/no_selector,slow,$(FLAT_BAD)/no_selector.txt) > $(FLAT_BAD)/no_selector.log 2>&1; \
 		then echo "flat_timing passed a design without the selector netlist"; exit 1; fi
 	@grep 'Error' $(FLAT_BAD)/no_selector.log
+	@rm -rf $(FLAT_BAD)/shift_root && mkdir -p $(FLAT_BAD)/shift_root
+	@cp -r constraints $(FLAT_BAD)/shift_root/
+	@sed -f tests/cases/bad_shift_exception.sed constraints/knn_top.sdc > $(FLAT_BAD)/shift_root/constraints/knn_top.sdc
+	@if $(call FLAT_BAD_ROOT_RUN,$(CURDIR)/$(FLAT_BAD)/shift_root,$(FLAT_BAD)/shift.txt) > $(FLAT_BAD)/shift.log 2>&1; \
+		then echo "flat_timing passed a multicycle in force in shift"; exit 1; fi
+	@grep 'Error' $(FLAT_BAD)/shift.log
 	@grep -q 'loaded nets are not annotated in full' $(FLAT_BAD)/gap.log && \
 		grep -q 'knn_selector/layout/final.v is missing' $(FLAT_BAD)/no_selector.log && \
-		echo "flat_timing failed the missing parasitics and the missing netlist, as it must"
+		grep -q 'path exceptions are in force in shift' $(FLAT_BAD)/shift.log && \
+		echo "flat_timing failed the missing parasitics, the missing netlist and the shift multicycle, as it must"
 
 # PARTITION INPUTS
 # Slew at every partition input of the routed top at SS, on sign-off's parasitics, against the limit in the

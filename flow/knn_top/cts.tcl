@@ -69,7 +69,7 @@ for {set round 0} {$round < 2} {incr round} {
 # its root until the top registers' mean arrival meets them too.
 estimate_parasitics -placement
 set ::clock_tree_built 1
-read_sdc $root/constraints/$level.sdc
+read_mode $root/constraints/$level.sdc func
 
 proc top_mean_arrival {} {
   set total 0.0
