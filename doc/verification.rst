@@ -44,10 +44,14 @@ run                     what it drives
 ``config_after_load``   D lowered and raised, and N raised, after a load
 ``held_blocks``         N, K and D of 8, three blocks behind a low ``out_ready``
 ``split_load``          a cloud in two LOAD packets, then a CONFIG and queries
+``selector_pace``       a cloud of 1,024 points, then five blocks at N 256 and five at
+                        N 768, all with K 1 and D 8. The extra passes at N 768 give
+                        the cost of a pass (``FIGURE pass_cycles``), which fails
+                        above max(8 x ceil(D/8), 4 x COLUMNS + K) cycles
 ======================  ==============================================================
 
-All twelve runs take about 3.5 s together after a Verilator build of about two
-minutes (``make bench``).
+All thirteen runs take about 2.6 s together after a Verilator build of about
+45 s with four jobs (``make bench``).
 
 Internal checks
 ---------------

@@ -263,6 +263,7 @@ module knn_tb;
   int ready_mode = READY_HIGH;
   int in_gap_percent = 0;              // chance of a cycle without in_valid
   longint block_end_cycles [$];
+  longint block_start_cycles [$];      // first result beat of each block
   longint beats_sent = 0;
   longint beats_received = 0;
   int resets = 0;
@@ -355,6 +356,7 @@ module knn_tb;
   bit out_waiting = 1'b0;
   logic [128:0] out_offered = '0;
   longint ready_rise_cycle = 0;
+  bit result_open = 1'b0;              // a result packet has begun and not ended
 
   function automatic void take_result(logic [127:0] data, bit last);
     logic [128:0] expected;
@@ -368,6 +370,10 @@ module knn_tb;
       fail($sformatf("result beat %0d of block %0d: got %h last %0d, expected %h last %0d",
                      beats_received, block_end_cycles.size(), data, last, expected[127:0], expected[128]));
     end
+    if (!result_open) begin
+      block_start_cycles.push_back(cycle);
+    end
+    result_open = !last;
     if (last) begin
       block_end_cycles.push_back(cycle);
     end
@@ -376,6 +382,7 @@ module knn_tb;
   function automatic void flush();
     traffic.beats.delete();
     model.reset();
+    result_open = 1'b0;
   endfunction
 
   always @(posedge clk) begin
@@ -507,9 +514,12 @@ module knn_tb;
 
   // BLOCK TIME
   // Blocks back to back take ceil(ceil(N/4)/COLUMNS) passes of 8 x ceil(D/8) cycles each.
+  function automatic int block_passes(int count);
+    return ((count + 3) / 4 + COLUMNS - 1) / COLUMNS;
+  endfunction
+
   function automatic int block_limit(int count, int dims);
-    int passes = ((count + 3) / 4 + COLUMNS - 1) / COLUMNS;
-    return passes * 8 * ((dims + 7) / 8);
+    return block_passes(count) * 8 * ((dims + 7) / 8);
   endfunction
 
   // The last blocks of the run, from first on, were sent back to back under one configuration. Steady
@@ -538,6 +548,17 @@ module knn_tb;
       $display("FIGURE block_cycles %0d", worst);
     end
   endtask
+
+  // steady block time between first result beats
+  function automatic longint steady_block_time(int first, int blocks);
+    longint worst = 0;
+    for (int b = first + 2; b < first + blocks; b++) begin
+      longint span = block_start_cycles[b] - block_start_cycles[b - 1];
+      $display("block %0d started %0d cycles after block %0d", b, span, b - 1);
+      if (span > worst) worst = span;
+    end
+    return worst;
+  endfunction
 
   // RUNS
   task automatic run_workload();
@@ -813,6 +834,49 @@ module knn_tb;
     wait_idle(60000);
   endtask
 
+  // At D 8 the merge units set the pace. Both point counts share K and D and differ only in their
+  // pass counts, so fixed costs such as the read-out drop out of the difference of their block times.
+  task automatic run_selector_pace();
+    int counts [2] = '{256, 768};
+    int blocks = 5;
+    int k = 1;
+    int dims = 8;
+    int pass_length = 8 * ((dims + 7) / 8);
+    int step_length = 4 * COLUMNS + k;
+    int pass_limit = pass_length > step_length ? pass_length : step_length;
+    int extra_passes = block_passes(counts[1]) - block_passes(counts[0]);
+    longint block_time [2];
+    longint extra_cycles;
+    real pass_cycles;
+
+    traffic.fill_cloud(0, MAX_POINTS);
+    traffic.load_packet(0, MAX_POINTS);
+    foreach (counts[i]) begin
+      traffic.config_packet(counts[i], k, dims);
+      traffic.random_blocks(blocks);
+    end
+    wait_idle(60000);
+    if (block_start_cycles.size() != 2 * blocks) begin
+      fail($sformatf("%0d result packets began, %0d blocks sent", block_start_cycles.size(), 2 * blocks));
+      return;
+    end
+
+    foreach (counts[i]) begin
+      block_time[i] = steady_block_time(i * blocks, blocks);
+      $display("FIGURE block_cycles_n%0d %0d", counts[i], block_time[i]);
+    end
+    extra_cycles = block_time[1] - block_time[0];
+    pass_cycles = real'(extra_cycles) / extra_passes;
+    $display("FIGURE pass_cycles %0.2f", pass_cycles);
+    if (extra_cycles > longint'(pass_limit) * extra_passes) begin
+      string limit = $sformatf("max(8 x ceil(D/8), 4 x COLUMNS + K) = %0d at K %0d, D %0d, COLUMNS %0d",
+                               pass_limit, k, dims, COLUMNS);
+      string figures = $sformatf("block %0d cycles at N %0d, %0d at N %0d, %0d passes apart",
+                                 block_time[1], counts[1], block_time[0], counts[0], extra_passes);
+      fail($sformatf("a pass costs %0.2f cycles, above %s (%s)", pass_cycles, limit, figures));
+    end
+  endtask
+
   // MAIN
   initial begin
     static string test = "workload";
@@ -836,6 +900,7 @@ module knn_tb;
     else if (test == "config_after_load") run_config_after_load();
     else if (test == "held_blocks") run_held_blocks();
     else if (test == "split_load") run_split_load();
+    else if (test == "selector_pace") run_selector_pace();
     else fail($sformatf("unknown run %s", test));
 
     finish_run();
