@@ -69,7 +69,8 @@
       "+test=ties_extremes",
       "+test=config_after_load",
       "+test=held_blocks",
-      "+test=split_load"
+      "+test=split_load",
+      "+test=selector_pace"
     ],
     "instance": "dut.u_selector",
     "timescale": "1ns/1ps"

@@ -65,7 +65,8 @@
       "+test=ties_extremes",
       "+test=config_after_load",
       "+test=held_blocks",
-      "+test=split_load"
+      "+test=split_load",
+      "+test=selector_pace"
     ],
     "timescale": "1ns/1ps"
   },

@@ -177,13 +177,14 @@ Throughput
 ----------
 
 With N points, D dimensions and COLUMNS = 2 array columns per tile, a block
-takes ceil(ceil(N/4)/2) passes of 8 x ceil(D/8) cycles, so 8,192 cycles at
-N = 1,024 and D = 64, with blocks back to back while ``out_ready`` stays high
-and the next QUERY packet has arrived before the previous block ends. After a
+takes ceil(ceil(N/4)/2) passes of max(8 x ceil(D/8), 8 + K) cycles, so 8,192
+cycles at N = 1,024, K = 32 and D = 64, with blocks back to back while
+``out_ready`` stays high and the next QUERY packet has arrived before the
+previous block ends. After a
 LOAD or CONFIG the first block waits for one sweep of the same length, which
 computes the norms. Point loads run at one beat every second cycle and query
-blocks at one beat every fourth cycle. At small D the selector, not the passes,
-sets the block time.
+blocks at one beat every fourth cycle. Where 8 + K is the larger term, at small
+D, the selector rather than the passes sets the block time.
 
 Reset
 -----

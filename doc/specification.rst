@@ -337,8 +337,12 @@ cycles ahead of those to ``u_tile1`` and ``u_tile2`` for the same address, so
 that the four rows of one address land in the selector's input registers in
 the same cycle. An address that holds no point below N is not requested and
 counts as landed with no candidate. ``seq_drained`` pulses when a step's last
-rows have landed. The next step's fetch may overlap the current step's merge.
-The last step of a block is found from N (``seq_block_count``); the selector
+rows have landed. The rows of a step's column c land 8 + 2c cycles after the
+step is issued, and the merge units start it 9 cycles after the issue. A step is
+therefore issued no sooner than 4 x COLUMNS + K cycles after the previous one,
+with that step's K, and only while its list half holds no unread final list and
+is not about to receive one. The next step's fetch then overlaps the current
+step's sort and merge. The last step of a block is found from N (``seq_block_count``); the selector
 takes no pass count, which would not hold 256 passes at COLUMNS = 1.
 
 Merge units (``knn_merge``)
@@ -353,6 +357,11 @@ below the K-th's. Indices grow from step to step, so an equal distance never
 displaces an entry. The K-th register may be one merge old, which only lets
 more candidates through to the merge.
 
+The survivor flags and distances of a step sit in COLUMNS slot groups of four,
+one group per column, and a head register hands them to the sort one a cycle in
+index order. A group takes the next step's rows once its own candidates have
+passed the head register, so one set of slots serves overlapping steps.
+
 The sort is an insertion buffer of 4 x COLUMNS keys that takes one key and
 gives out its smallest key each cycle. A step first shifts its candidates in,
 4 x COLUMNS cycles, and then streams the old list through it, K cycles, writing
@@ -366,7 +375,9 @@ addresses 32h to 32h+31. An entry is {distance[23:0], index[9:0]} in the low 34
 bits. A merge reads the current list from one half and writes the new list to
 the other. A step merges at most once. With the next fetch overlapped, a step
 completes every 4 x COLUMNS + K cycles, 40 at COLUMNS = 2 and K = 32, against a
-pass of 64 cycles at D = 64. At D of 32 and below the selector sets the pace.
+pass of 64 cycles at D = 64. Blocks back to back therefore take
+max(8 x ceil(D/8), 4 x COLUMNS + K) cycles a pass, and the selector sets the
+pace where its step is the longer, as at D of 32 and below with K = 32.
 
 At a block's end each unit's final list stays in its half until it has been
 read out. Each half carries a flag for an unread final list, and every merge,

@@ -28,11 +28,11 @@ module knn_fetch
   output logic                   land,
   output logic [TILES-1:0]       land_mask,
   output logic                   land_first,
+  output logic [1:0]             land_group,       // slot group of the address, 0 to COLUMNS - 1
 
-  // STEP HAND-OVER
-  input  logic                   slot_release,
-  input  logic                   step_take,
-  output logic                   step_pending,
+  // STEP ISSUE
+  input  logic                   step_open,        // the merge units can take a step 9 cycles from now
+  output logic                   step_issue,
   output logic [7:0]             step_base,
   output logic                   step_first,
   output logic                   step_last,
@@ -51,18 +51,13 @@ module knn_fetch
   logic [8:0]             rows;
   logic                   step_is_last;
   logic                   issue_start;
-  logic                   slots_busy_q;
   logic                   issuing_q;
   logic                   issue_wait_q;
   logic [COLUMN_BITS-1:0] issue_column_q;
   logic [8:0]             far_address_q;
   logic [8:0]             near_address_q;
   logic [COUNT_WIDTH-1:0] step_count_q;
-  logic [7:0]             step_base_q;
   logic                   step_first_q;
-  logic                   step_last_q;
-  logic [K_WIDTH-1:0]     step_k_q;
-  logic                   step_pending_q;
   logic                   issue_slot;
   logic                   near_decision;
   logic [TILES-1:0]       near_mask;
@@ -70,6 +65,8 @@ module knn_fetch
   logic                   land_valid_q [LAND_DELAY];
   logic [TILES-1:0]       land_mask_q [LAND_DELAY];
   logic                   land_final_q [LAND_DELAY];
+  logic                   land_first_q [LAND_DELAY];
+  logic [1:0]             land_group_q [LAND_DELAY];
   logic                   drained_q;
 
   // STEP ISSUE
@@ -77,7 +74,7 @@ module knn_fetch
   // cannot hold 256 passes at COLUMNS = 1.
   assign rows = 9'((block_count + COUNT_WIDTH'(3)) >> 2);
   assign step_is_last = 9'(next_base_q) + 9'(COLUMNS) >= rows;
-  assign issue_start = block_valid && !block_empty && ready_count_q != '0 && !slots_busy_q;
+  assign issue_start = block_valid && !block_empty && ready_count_q != '0 && step_open;
   assign block_advance = (block_valid && block_empty) || (issue_start && step_is_last);
 
   always_ff @(posedge clk) begin
@@ -102,27 +99,18 @@ module knn_fetch
     end
   end
 
-  // The candidate slots of the merge units hold one step, from its first
-  // request until the merge units have sorted it.
-  always_ff @(posedge clk) begin
-    if (rst) begin
-      slots_busy_q <= 1'b0;
-    end else if (issue_start) begin
-      slots_busy_q <= 1'b1;
-    end else if (slot_release) begin
-      slots_busy_q <= 1'b0;
-    end
-  end
-
   always_ff @(posedge clk) begin
     if (issue_start) begin
       step_count_q <= block_count;
-      step_base_q <= next_base_q;
       step_first_q <= next_base_q == '0;
-      step_last_q <= step_is_last;
-      step_k_q <= block_k;
     end
   end
+
+  assign step_issue = issue_start;
+  assign step_base = next_base_q;
+  assign step_first = next_base_q == '0;
+  assign step_last = step_is_last;
+  assign step_k = block_k;
 
   // REQUEST SCHEDULE
   // Every second cycle the far tiles get address base + column and the near
@@ -186,40 +174,36 @@ module knn_fetch
     end
   end
 
+  // A step can be issued before the previous one has landed, so each landing
+  // carries its own step's first flag.
   always_ff @(posedge clk) begin
     land_mask_q[0] <= near_mask;
     land_final_q[0] <= issue_column_q == COLUMN_BITS'(COLUMNS);
+    land_first_q[0] <= step_first_q;
+    land_group_q[0] <= 2'(issue_column_q - COLUMN_BITS'(1));
     for (int i = 1; i < LAND_DELAY; i++) begin
       land_mask_q[i] <= land_mask_q[i-1];
       land_final_q[i] <= land_final_q[i-1];
+      land_first_q[i] <= land_first_q[i-1];
+      land_group_q[i] <= land_group_q[i-1];
     end
   end
 
   assign land_next = land_valid_q[LAND_DELAY-2] && land_mask_q[LAND_DELAY-2][0];
   assign land = land_valid_q[LAND_DELAY-1];
   assign land_mask = land_mask_q[LAND_DELAY-1];
-  assign land_first = step_first_q;
+  assign land_first = land_first_q[LAND_DELAY-1];
+  assign land_group = land_group_q[LAND_DELAY-1];
 
   always_ff @(posedge clk) begin
     if (rst) begin
       drained_q <= 1'b0;
-      step_pending_q <= 1'b0;
     end else begin
       drained_q <= land && land_final_q[LAND_DELAY-1];
-      if (land && land_final_q[LAND_DELAY-1]) begin
-        step_pending_q <= 1'b1;
-      end else if (step_take) begin
-        step_pending_q <= 1'b0;
-      end
     end
   end
 
   assign drained = drained_q;
-  assign step_pending = step_pending_q;
-  assign step_base = step_base_q;
-  assign step_first = step_first_q;
-  assign step_last = step_last_q;
-  assign step_k = step_k_q;
 
   // CHECKS
 `ifndef SYNTHESIS

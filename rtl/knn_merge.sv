@@ -11,9 +11,11 @@ module knn_merge
   input  logic [TILES-1:0]            land_mask,       // candidate index below N
   input  logic                        land_first,      // first step of a block
   input  logic [TILES*DIST_WIDTH-1:0] land_distance,
+  input  logic [1:0]                  land_group,
 
   // SORT AND MERGE
-  input  logic                        slot_shift,
+  input  logic                        slot_load,
+  input  logic [3:0]                  slot_select,
   input  logic                        sort_shift,
   input  logic                        sort_clear,
   input  logic                        sort_from_list_next,
@@ -42,15 +44,18 @@ module knn_merge
   localparam int ORDER_WIDTH = 2 + DIST_WIDTH;
   localparam int ENTRY_WIDTH = 1 + DIST_WIDTH + INDEX_WIDTH;
   localparam int SLOTS = TILES * COLUMNS;
+  localparam int SELECT_BITS = $clog2(SLOTS);
 
   logic [DIST_WIDTH-1:0] distance [TILES];
   logic [TILES-1:0]      survive;
   // verilator lint_off UNUSEDSIGNAL
   logic                  accept_valid;             // kept for the latency testbench, which probes it
   // verilator lint_on UNUSEDSIGNAL
-  logic                  slot_clk;
-  logic                  slot_survive_q [SLOTS];
-  logic [DIST_WIDTH-1:0] slot_distance_q [SLOTS];
+  logic                  slot_survive [SLOTS];
+  logic [DIST_WIDTH-1:0] slot_distance [SLOTS];
+  logic                  head_clk;
+  logic                  head_survive_q;
+  logic [DIST_WIDTH-1:0] head_distance_q;
   logic                  kth_valid_q;
   logic [DIST_WIDTH-1:0] kth_distance_q;
   logic [KEY_WIDTH-1:0]  slot_key;
@@ -84,31 +89,44 @@ module knn_merge
   end
 
   // CANDIDATE SLOTS
-  // Each landing shifts the slots by one address, so after a step they hold its
-  // candidates in index order. The sort then shifts them out one a cycle.
-  knn_clock_gate u_slot_gate (
-    .clk       (clk),
-    .enable    (land | slot_shift),
-    .scan_en   (scan_en),
-    .gated_clk (slot_clk)
-  );
+  // Each landing fills the slot group of its address, so a step's candidates
+  // sit in index order. The head register takes one slot a cycle for the sort,
+  // and the next step lands into a group once its candidates have left it.
+  for (genvar g = 0; g < COLUMNS; g++) begin : g_group
+    logic                  group_clk;
+    logic                  survive_q [TILES];
+    logic [DIST_WIDTH-1:0] distance_q [TILES];
 
-  always_ff @(posedge slot_clk) begin
-    if (land) begin
-      for (int i = 0; i < SLOTS - TILES; i++) begin
-        slot_survive_q[i] <= slot_survive_q[i+TILES];
-        slot_distance_q[i] <= slot_distance_q[i+TILES];
-      end
+    knn_clock_gate u_group_gate (
+      .clk       (clk),
+      .enable    (land && land_group == 2'(g)),
+      .scan_en   (scan_en),
+      .gated_clk (group_clk)
+    );
+
+    always_ff @(posedge group_clk) begin
       for (int t = 0; t < TILES; t++) begin
-        slot_survive_q[SLOTS-TILES+t] <= survive[t];
-        slot_distance_q[SLOTS-TILES+t] <= distance[t];
-      end
-    end else begin
-      for (int i = 0; i < SLOTS - 1; i++) begin
-        slot_survive_q[i] <= slot_survive_q[i+1];
-        slot_distance_q[i] <= slot_distance_q[i+1];
+        survive_q[t] <= survive[t];
+        distance_q[t] <= distance[t];
       end
     end
+
+    for (genvar t = 0; t < TILES; t++) begin : g_slot
+      assign slot_survive[g*TILES+t] = survive_q[t];
+      assign slot_distance[g*TILES+t] = distance_q[t];
+    end
+  end
+
+  knn_clock_gate u_head_gate (
+    .clk       (clk),
+    .enable    (slot_load),
+    .scan_en   (scan_en),
+    .gated_clk (head_clk)
+  );
+
+  always_ff @(posedge head_clk) begin
+    head_survive_q <= slot_survive[slot_select[SELECT_BITS-1:0]];
+    head_distance_q <= slot_distance[slot_select[SELECT_BITS-1:0]];
   end
 
   // SORT AND MERGE
@@ -126,7 +144,7 @@ module knn_merge
   end
 
   // Candidates past 1,023 wrap in candidate_index, but they never survive.
-  assign slot_key = slot_survive_q[0] ? {1'b0, ~slot_distance_q[0][DIST_WIDTH-1], slot_distance_q[0][DIST_WIDTH-2:0], 1'b1, candidate_index} : '1;
+  assign slot_key = head_survive_q ? {1'b0, ~head_distance_q[DIST_WIDTH-1], head_distance_q[DIST_WIDTH-2:0], 1'b1, candidate_index} : '1;
   assign list_key = (list_in_valid & list_entry_q[ENTRY_WIDTH-1]) ? {1'b0, ~list_entry_q[ENTRY_WIDTH-2], list_entry_q[ENTRY_WIDTH-3:INDEX_WIDTH], 1'b0, list_entry_q[INDEX_WIDTH-1:0]} : '1;
   assign sort_key_in = sort_from_list ? list_key : slot_key;
 
@@ -192,7 +210,7 @@ module knn_merge
 
   a_read_collision: assert property (@(posedge clk) rst || !reset_seen || !(merge_read && readout_read));
 
-  a_slot_use: assert property (@(posedge clk) rst || !reset_seen || !(land && slot_shift));
+  a_slot_select: assert property (@(posedge clk) rst || !reset_seen || !slot_load || slot_select < 4'(SLOTS));
 `endif
 
 endmodule

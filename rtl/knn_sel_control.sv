@@ -5,17 +5,17 @@ module knn_sel_control
   input  logic                   clk,
   input  logic                   rst,
 
-  // PENDING STEP
-  input  logic                   step_pending,
+  // STEP ISSUE
+  input  logic                   step_issue,
   input  logic [7:0]             step_base,
   input  logic                   step_first,
   input  logic                   step_last,
   input  logic [K_WIDTH-1:0]     step_k,
-  output logic                   step_take,
-  output logic                   slot_release,
+  output logic                   step_open,
 
   // MERGE UNITS
-  output logic                   slot_shift,
+  output logic                   slot_load,               // load the slot head register
+  output logic [3:0]             slot_select,             // slot that the head register loads
   output logic                   sort_shift,
   output logic                   sort_clear,
   output logic                   sort_from_list_next,     // sort_from_list of the next cycle
@@ -42,7 +42,20 @@ module knn_sel_control
   localparam logic [COUNT_BITS-1:0] SORT_LAST = COUNT_BITS'(SLOTS - 1);
   localparam logic [COUNT_BITS-1:0] READ_START = COUNT_BITS'(SLOTS - 2);
   localparam logic [COUNT_BITS-1:0] MERGE_START = COUNT_BITS'(SLOTS);
+  // A step's first rows land 8 cycles after its issue, and the slot head
+  // register takes slot 0 in the cycle after, which is the start.
+  localparam int START_DELAY = 9;
 
+  logic [START_DELAY-1:0] issue_delay_q;
+  logic                  issue_entry_q;            // descriptor entry of the next issue
+  logic                  start_entry_q;            // descriptor entry of the next start
+  logic [7:0]            entry_base_q [2];
+  logic                  entry_first_q [2];
+  logic                  entry_last_q [2];
+  logic [K_WIDTH-1:0]    entry_k_q [2];
+  logic [COUNT_BITS-1:0] gap_q;                    // cycles until the next issue may go
+  logic                  issue_half_q;             // half written by the newest issued step
+  logic [1:0]            reserved_q;               // half will hold or holds an unread final list
   logic                  busy_q;
   logic [COUNT_BITS-1:0] count_q;
   logic                  active_first_q;
@@ -63,10 +76,53 @@ module knn_sel_control
   logic [1:0]            unread_q;                 // half holds a final list not yet read out
   logic                  read_half_q;              // oldest unread final list
 
+  // STEP ISSUE
+  // A step is issued only when it can start exactly START_DELAY cycles later.
+  // Issues are spaced by the previous step's length, so each start meets the
+  // previous step's end and no landing overwrites a slot group before its
+  // candidates have gone to the head register. A step whose list half holds,
+  // or will hold, an unread final list waits here.
+  assign step_open = gap_q == '0 && !reserved_q[~issue_half_q];
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      gap_q <= '0;
+      issue_half_q <= 1'b0;
+      issue_entry_q <= 1'b0;
+    end else if (step_issue) begin
+      gap_q <= COUNT_BITS'(SLOTS) + COUNT_BITS'(step_k) - COUNT_BITS'(1);
+      issue_half_q <= ~issue_half_q;
+      issue_entry_q <= ~issue_entry_q;
+    end else if (gap_q != '0) begin
+      gap_q <= gap_q - COUNT_BITS'(1);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (step_issue) begin
+      entry_base_q[issue_entry_q] <= step_base;
+      entry_first_q[issue_entry_q] <= step_first;
+      entry_last_q[issue_entry_q] <= step_last;
+      entry_k_q[issue_entry_q] <= step_k;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      issue_delay_q <= '0;
+      start_entry_q <= 1'b0;
+    end else begin
+      issue_delay_q <= {issue_delay_q[START_DELAY-2:0], step_issue};
+      if (start) begin
+        start_entry_q <= ~start_entry_q;
+      end
+    end
+  end
+
   // STEP START AND COUNT
   assign step_end_count = COUNT_BITS'(SLOTS) + COUNT_BITS'(active_k_q) - COUNT_BITS'(1);
   assign step_end = busy_q && count_q == step_end_count;
-  assign start = step_pending && (!busy_q || step_end) && !unread_q[~list_half_q];
+  assign start = issue_delay_q[START_DELAY-1];
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -86,20 +142,20 @@ module knn_sel_control
 
   always_ff @(posedge clk) begin
     if (start) begin
-      active_first_q <= step_first;
-      active_last_q <= step_last;
-      active_k_q <= step_k;
-      active_base_q <= step_base;
+      active_first_q <= entry_first_q[start_entry_q];
+      active_last_q <= entry_last_q[start_entry_q];
+      active_k_q <= entry_k_q[start_entry_q];
+      active_base_q <= entry_base_q[start_entry_q];
     end
   end
 
-  assign step_take = start;
-  assign slot_release = busy_q && count_q == SORT_LAST;
+  // SLOT HEAD
+  assign slot_load = start || (busy_q && count_q < SORT_LAST);
+  assign slot_select = start ? 4'd0 : 4'(count_q + COUNT_BITS'(1));
 
   // SORT CONTROLS
   // The sort buffer is cleared while idle and in the last merge cycle, so that
   // each step starts from all-zero keys, which the candidates push out.
-  assign slot_shift = busy_q && count_q < MERGE_START;
   assign sort_shift = busy_q;
   assign sort_clear = !busy_q || step_end;
   // The two selects below drive every key bit of all eight units, so each unit
@@ -114,7 +170,7 @@ module knn_sel_control
     end
   end
 
-  assign list_in_valid_next = start ? !step_first : !active_first_q;
+  assign list_in_valid_next = start ? !entry_first_q[start_entry_q] : !active_first_q;
   assign candidate_index = {active_base_q, 2'b00} + INDEX_WIDTH'(count_q);
   assign kth_clear = busy_q && count_q == '0 && active_first_q;
 
@@ -171,6 +227,20 @@ module knn_sel_control
     end
   end
 
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      reserved_q <= 2'b00;
+    end else begin
+      for (int h = 0; h < 2; h++) begin
+        if (step_issue && step_last && ~issue_half_q == h[0]) begin
+          reserved_q[h] <= 1'b1;
+        end else if (list_release && read_half_q == h[0]) begin
+          reserved_q[h] <= 1'b0;
+        end
+      end
+    end
+  end
+
   assign list_ready = unread_q[read_half_q];
   assign read_half = read_half_q;
 
@@ -186,7 +256,13 @@ module knn_sel_control
 
   a_release_unread: assert property (@(posedge clk) rst || !reset_seen || !list_release || unread_q[read_half_q]);
 
-  a_step_k: assert property (@(posedge clk) rst || !reset_seen || !start || (step_k != '0 && step_k <= K_WIDTH'(MAX_K)));
+  a_step_k: assert property (@(posedge clk) rst || !reset_seen || !step_issue || (step_k != '0 && step_k <= K_WIDTH'(MAX_K)));
+
+  a_start_free: assert property (@(posedge clk) rst || !reset_seen || !start || ((!busy_q || step_end) && !unread_q[~list_half_q]));
+
+  a_unread_reserved: assert property (@(posedge clk) rst || !reset_seen || (unread_q & ~reserved_q) == 2'b00);
+
+  a_issue_halves: assert property (@(posedge clk) rst || !reset_seen || !start || issue_delay_q[START_DELAY-2:0] != '0 || issue_half_q == ~list_half_q);
 `endif
 
 endmodule

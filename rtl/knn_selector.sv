@@ -139,9 +139,9 @@ module knn_selector
   logic             land;
   logic [TILES-1:0] land_mask;
   logic             land_first;
-  logic             slot_release;
-  logic             step_take;
-  logic             step_pending;
+  logic [1:0]       land_group;
+  logic             step_open;
+  logic             step_issue;
   logic [7:0]       step_base;
   logic             step_first;
   logic             step_last;
@@ -166,9 +166,9 @@ module knn_selector
     .land          (land),
     .land_mask     (land_mask),
     .land_first    (land_first),
-    .slot_release  (slot_release),
-    .step_take     (step_take),
-    .step_pending  (step_pending),
+    .land_group    (land_group),
+    .step_open     (step_open),
+    .step_issue    (step_issue),
     .step_base     (step_base),
     .step_first    (step_first),
     .step_last     (step_last),
@@ -206,7 +206,8 @@ module knn_selector
   assign req3_addr = req_addr_q[3];
 
   // MERGE CONTROL
-  logic                   slot_shift;
+  logic                   slot_load;
+  logic [3:0]             slot_select;
   logic                   sort_shift;
   logic                   sort_clear;
   logic                   sort_from_list_next;
@@ -225,14 +226,14 @@ module knn_selector
   knn_sel_control u_control (
     .clk             (clk),
     .rst             (rst),
-    .step_pending    (step_pending),
+    .step_issue      (step_issue),
     .step_base       (step_base),
     .step_first      (step_first),
     .step_last       (step_last),
     .step_k          (step_k),
-    .step_take       (step_take),
-    .slot_release    (slot_release),
-    .slot_shift      (slot_shift),
+    .step_open       (step_open),
+    .slot_load       (slot_load),
+    .slot_select     (slot_select),
     .sort_shift      (sort_shift),
     .sort_clear      (sort_clear),
     .sort_from_list_next (sort_from_list_next),
@@ -270,7 +271,9 @@ module knn_selector
       .land_mask         (land_mask),
       .land_first        (land_first),
       .land_distance     (land_distance),
-      .slot_shift        (slot_shift),
+      .land_group        (land_group),
+      .slot_load         (slot_load),
+      .slot_select       (slot_select),
       .sort_shift        (sort_shift),
       .sort_clear        (sort_clear),
       .sort_from_list_next (sort_from_list_next),
