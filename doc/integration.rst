@@ -61,8 +61,10 @@ Fabric stream
 -------------
 
 * The ingress stream is 256 bits wide, valid/ready, with ``in_last`` marking
-  packet ends. Point loads use one beat every second cycle and query blocks one
-  every fourth, so the fabric sees ``in_ready`` low for that share of the time.
+  packet ends. Sustained, point loads use one beat every second cycle and query
+  blocks one every fourth, so once the four-beat input buffer has filled the
+  fabric sees ``in_ready`` low for that share of the time. The first four beats
+  of a packet can be taken at full rate.
 * A CONFIG or LOAD that follows query blocks is held until their results have
   left. A host that wants loads to overlap queries must use a second engine.
 

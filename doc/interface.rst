@@ -33,7 +33,7 @@ port               dir    bits   meaning
 A beat is transferred at a rising edge of ``clk`` at which both valid and ready
 are high. ``in_ready``, ``out_valid``, ``out_data`` and ``out_last`` come
 straight from registers. Once ``out_valid`` is high it stays high, with the same
-data, until the beat is taken. The engine never requires ``in_valid`` to stay
+``out_data`` and ``out_last``, until the beat is taken. The engine never requires ``in_valid`` to stay
 high, and it may lower ``in_ready`` at any time.
 
 Packets
@@ -133,7 +133,8 @@ LOAD with a field out of    dropped whole; no point is written
 range
 LOAD that ends early        every complete point is stored; a final incomplete
                             point has its dimensions 0 to 31 stored and keeps
-                            its older dimensions 32 to 63
+                            its older dimensions 32 to 63 (unknown if no LOAD
+                            has written them since reset)
 LOAD with extra beats       the beats past 2 x COUNT are dropped
 QUERY of exactly 17 beats   accepted, one result packet
 QUERY of any other length   dropped whole, no result
@@ -155,16 +156,18 @@ configuration and the points set by every packet ahead of it in the stream, and
 by none behind it. This holds where requests meet on one resource:
 
 * **Configuration against blocks in flight.** A CONFIG or LOAD that follows
-  query blocks waits, with ``in_ready`` low after its header, until the last
-  result beat of every earlier block has been taken on ``out_*``. So a block
+  query blocks, legal or not, waits until the last result beat of every earlier
+  block has been taken on ``out_*``. Up to four beats behind its header can be
+  accepted before ``in_ready`` falls, and they take effect after it. So a block
   never sees N, K or D change, and a load never overwrites points that a block
   still reads.
 * **Load writes against pass reads.** The same rule keeps them apart. The
   distance passes of a block start only after every earlier LOAD has been
   written.
 * **Both query bank halves.** Ingress writes the next block into the free half
-  while the other half is read. A QUERY packet waits with ``in_ready`` low while
-  both halves hold blocks that have not finished their passes.
+  while the other half is read. A QUERY packet waits while both halves hold
+  blocks that have not finished their passes. Its header and up to three more
+  beats can be accepted first.
 * **Norms after a change.** Each point's squared norm over D dimensions is
   computed once after any legal LOAD or CONFIG, before the next block's passes,
   so a change of D or N after a load gives the distances above.
@@ -180,11 +183,19 @@ With N points, D dimensions and COLUMNS = 2 array columns per tile, a block
 takes ceil(ceil(N/4)/2) passes of max(8 x ceil(D/8), 8 + K) cycles, so 8,192
 cycles at N = 1,024, K = 32 and D = 64, with blocks back to back while
 ``out_ready`` stays high and the next QUERY packet has arrived before the
-previous block ends. After a
-LOAD or CONFIG the first block waits for one sweep of the same length, which
-computes the norms. Point loads run at one beat every second cycle and query
-blocks at one beat every fourth cycle. Where 8 + K is the larger term, at small
-D, the selector rather than the passes sets the block time.
+previous block ends. Where 8 + K is the larger term, at small D, the selector
+rather than the passes sets the block time.
+
+A block that finds the engine idle sends its first result beat at most
+ceil(ceil(N/4)/2) x max(8 x ceil(D/8), 8 + K) + K + 92 cycles after its last
+QUERY beat, 8,316 cycles at N = 1,024, K = 32 and D = 64 (bench probes at
+twelve configurations on the RTL of commit 1f627a1). After a LOAD or CONFIG the
+first block also waits for one sweep of ceil(ceil(N/4)/2) passes of
+8 x ceil(D/8) cycles, which computes the norms.
+
+Sustained, point loads run at one beat every second cycle and query blocks at
+one beat every fourth cycle. The first four beats of a packet can be taken at
+full rate.
 
 Reset
 -----

@@ -31,7 +31,8 @@ partition      ``knn_selector`` 1           21,000          8 x ``fakeregfile_64
 This gives about 109,000 cells and 41 macros. The tiles are ``u_tile0`` to
 ``u_tile3`` and the selector is ``u_selector``. The sizing parameter is
 ``COLUMNS`` in ``knn_pkg``, the array columns per tile. It may be 1 to 3, and a
-block takes 16,384 / COLUMNS cycles at full size. It is 2.
+block at full size takes ceil(256 / COLUMNS) passes of 64 cycles (8,192 cycles
+at COLUMNS = 2). It is 2.
 
 Every SRAM sits behind a wrapper (``knn_sram_256x128``, ``knn_sram_256x64``,
 ``knn_sram_256x32``, ``knn_sram_128x64_2p``, ``knn_sram_64x64_2p``) and every
@@ -124,20 +125,24 @@ and the tie-offs of the unused feedthroughs.
 Ingress (``knn_ingress``)
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Ingress registers every ``in_*`` beat, parses packets and holds N, K, D and the
-loaded flag. ``in_ready`` comes from a register that is cleared by reset and by
-the ``rst_n`` pin. It applies the packet rules of the interface document.
+Ingress registers every ``in_*`` beat into a four-beat input buffer, parses
+packets from it and holds N, K, D and the loaded flag. ``in_ready`` comes from a
+register that is cleared by reset and by the ``rst_n`` pin, and it falls only
+when the buffer is full. Ingress applies the packet rules of the interface
+document.
 
-* A CONFIG or LOAD header is taken in, and then nothing more, until the count of
-  blocks outstanding (accepted QUERY packets whose last result beat has not
-  been taken on ``out_*``) is zero.
+* The parser takes a CONFIG or LOAD header and then nothing more until the
+  count of blocks outstanding (accepted QUERY packets whose last result beat
+  has not been taken on ``out_*``) is zero. The buffer keeps accepting the
+  beats behind the header until it is full.
 * A legal CONFIG or LOAD header sets the stale flag that asks the sequencer for
   a norm sweep.
 * A LOAD data beat becomes two load-bus words over two cycles. Each point's four
   words go to tile i mod 4, address i div 4, words 0 to 3 in order. Points
   are stored whole, so that a later CONFIG that raises D finds the loaded
   features, and the tiles mask dimensions D and above in every pass.
-* A QUERY header is taken only while a bank half is free. Each data beat becomes
+* The parser takes a QUERY header only while a bank half is free. Until then
+  the header and up to three more beats wait in the buffer. Each data beat becomes
   four bank words over four cycles, with dimensions D and above written as
   zero. The half is handed to the sequencer when the 16th data beat carries
   ``in_last``, and otherwise stays free.
