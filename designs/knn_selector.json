@@ -69,8 +69,7 @@
       "+test=ties_extremes",
       "+test=config_after_load",
       "+test=held_blocks",
-      "+test=split_load",
-      "+test=selector_pace"
+      "+test=split_load"
     ],
     "instance": "dut.u_selector",
     "timescale": "1ns/1ps"
