@@ -29,7 +29,11 @@ run                     what it drives
 ``q_q_cfg_load_q``      Q, Q, CONFIG, LOAD, Q back to back
 ``second_cloud``        a cloud of N 9, then a cloud of N 1,024 over it, then four
                         blocks at N 112, K 32 and D 64, each of which must take 14
-                        passes of 64 cycles
+                        passes of 64 cycles. Five blocks at N 256 and five at N 768
+                        follow on the points still loaded, all with K 1 and D 8.
+                        The extra passes at N 768 give the cost of a pass
+                        (``FIGURE pass_cycles``), which fails above
+                        max(8 x ceil(D/8), 4 x COLUMNS + K) cycles
 ``random_ready``        ``out_ready`` random every cycle, gaps on ``in_valid``, 21
                         blocks over 8 configurations
 ``malformed``           every row of the interface's error table, unknown types and a
@@ -40,18 +44,19 @@ run                     what it drives
 ``reset_mid``           six resets in loading, passes, sweep, read-out and inside a
                         packet, one-edge pulses among them, each followed by a beat
                         at the first ready edge
-``ties_extremes``       duplicate points and features of -128 and 127
+``ties_extremes``       duplicate points and features of -128 and 127, then two
+                        blocks at N 32, K 8 and D 64. The second block's K nearest
+                        points are those of its first step (indices 0 to 7), and
+                        every one of their distances lies above the first block's
+                        K-th, so a first step that is compared with the old K-th
+                        entry loses them
 ``config_after_load``   D lowered and raised, and N raised, after a load
 ``held_blocks``         N, K and D of 8, three blocks behind a low ``out_ready``
 ``split_load``          a cloud in two LOAD packets, then a CONFIG and queries
-``selector_pace``       a cloud of 1,024 points, then five blocks at N 256 and five at
-                        N 768, all with K 1 and D 8. The extra passes at N 768 give
-                        the cost of a pass (``FIGURE pass_cycles``), which fails
-                        above max(8 x ceil(D/8), 4 x COLUMNS + K) cycles
 ======================  ==============================================================
 
-All thirteen runs take about 2.6 s together after a Verilator build of about
-45 s with four jobs (``make bench``).
+All twelve runs take under 3 s together after a Verilator build of 40 to
+65 s with four jobs (``make bench``).
 
 Internal checks
 ---------------

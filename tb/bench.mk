@@ -4,7 +4,7 @@ BENCH_PERIOD ?= 0.938
 BENCH_RTL := rtl/knn_pkg.sv $(filter-out rtl/knn_pkg.sv,$(sort $(wildcard rtl/*.sv)))
 BENCH_MODELS := $(sort $(wildcard models/*.v))
 BENCH_RUNS := workload falling q_q_cfg_load_q second_cloud random_ready malformed d8_held \
-              reset_mid ties_extremes config_after_load held_blocks split_load selector_pace
+              reset_mid ties_extremes config_after_load held_blocks split_load
 BENCH_VERILATOR := verilator --binary --timing -Wno-fatal -Irtl
 BENCH_CHECKS := tb/knn_internal_checks.sv
 BENCH_HARNESS := tb/knn_top_harness.svh

@@ -605,6 +605,48 @@ module knn_tb;
     wait_idle(40000);
   endtask
 
+  // At D 8 the merge units set the pace. Both point counts share K and D and differ only in their
+  // pass counts, so fixed costs such as the read-out drop out of the difference of their block times.
+  task automatic check_selector_pace();
+    int counts [2] = '{256, 768};
+    int blocks = 5;
+    int k = 1;
+    int dims = 8;
+    int pass_length = 8 * ((dims + 7) / 8);
+    int step_length = 4 * COLUMNS + k;
+    int pass_limit = pass_length > step_length ? pass_length : step_length;
+    int extra_passes = block_passes(counts[1]) - block_passes(counts[0]);
+    int first = block_start_cycles.size();
+    longint block_time [2];
+    longint extra_cycles;
+    real pass_cycles;
+
+    foreach (counts[i]) begin
+      traffic.config_packet(counts[i], k, dims);
+      traffic.random_blocks(blocks);
+    end
+    wait_idle(60000);
+    if (block_start_cycles.size() != first + 2 * blocks) begin
+      fail($sformatf("%0d result packets began, %0d blocks sent", block_start_cycles.size() - first, 2 * blocks));
+      return;
+    end
+
+    foreach (counts[i]) begin
+      block_time[i] = steady_block_time(first + i * blocks, blocks);
+      $display("FIGURE block_cycles_n%0d %0d", counts[i], block_time[i]);
+    end
+    extra_cycles = block_time[1] - block_time[0];
+    pass_cycles = real'(extra_cycles) / extra_passes;
+    $display("FIGURE pass_cycles %0.2f", pass_cycles);
+    if (extra_cycles > longint'(pass_limit) * extra_passes) begin
+      string limit = $sformatf("max(8 x ceil(D/8), 4 x COLUMNS + K) = %0d at K %0d, D %0d, COLUMNS %0d",
+                               pass_limit, k, dims, COLUMNS);
+      string figures = $sformatf("block %0d cycles at N %0d, %0d at N %0d, %0d passes apart",
+                                 block_time[1], counts[1], block_time[0], counts[0], extra_passes);
+      fail($sformatf("a pass costs %0.2f cycles, above %s (%s)", pass_cycles, limit, figures));
+    end
+  endtask
+
   task automatic run_second_cloud();
     traffic.new_cloud(9, 9, 64);
     traffic.random_blocks(2);
@@ -617,6 +659,9 @@ module knn_tb;
     traffic.random_blocks(4);
     wait_idle(20000);
     void'(check_block_time(4, 4, 112, 64));
+
+    // The pace phase loads nothing, because the N 1,024 cloud still holds every index from 112 on.
+    check_selector_pace();
   endtask
 
   task automatic run_random_ready();
@@ -767,6 +812,57 @@ module knn_tb;
     end
     traffic.query_packet();
     wait_idle(20000);
+
+    // first step behind a low K-th distance
+    first_step_after_low_kth();
+  endtask
+
+  // A block's first step must take every candidate, whatever K-th entry the previous block left. Points
+  // from index 4 x COLUMNS on lie in -128 to -64 in every dimension, and block A's queries are such
+  // points, so each of A's distances to them is at most 0. Block B's queries are zero, so its distances
+  // are the squared norms: (4 x COLUMNS - i)^2 for point i of the first step, at least 262,144 for the rest.
+  task automatic first_step_after_low_kth();
+    int step_points = 4 * COLUMNS;
+    int count = 4 * step_points;
+    int k = step_points;
+
+    traffic.config_packet(count, k, MAX_DIMS);
+    for (int i = 0; i < count; i++) begin
+      for (int m = 0; m < MAX_DIMS; m++) begin
+        traffic.cloud[i][m] = i < step_points ? 8'd0 : 8'(-$urandom_range(128, 64));
+      end
+      if (i < step_points) traffic.cloud[i][0] = 8'(step_points - i);
+    end
+    traffic.load_packet(0, count);
+
+    // block A
+    for (int q = 0; q < QUERIES; q++) begin
+      for (int m = 0; m < MAX_DIMS; m++) begin
+        traffic.block[q][m] = traffic.cloud[step_points + q][m];
+      end
+    end
+    traffic.query_packet();
+    for (int q = 0; q < QUERIES; q++) begin
+      int below = 0;
+      for (int i = 0; i < count; i++) begin
+        if (model.distance_of(q, i) <= 0) below++;
+      end
+      if (below < k) fail($sformatf("bench: block A's query %0d has %0d distances at or below 0", q, below));
+    end
+
+    // block B
+    for (int q = 0; q < QUERIES; q++) begin
+      for (int m = 0; m < MAX_DIMS; m++) begin
+        traffic.block[q][m] = 8'd0;
+      end
+    end
+    traffic.query_packet();
+    for (int r = 0; r < k; r++) begin
+      if (model.nearest[r] != step_points - 1 - r) begin
+        fail($sformatf("bench: block B's entry %0d is point %0d, not one of the first step", r, model.nearest[r]));
+      end
+    end
+    wait_idle(20000);
   endtask
 
   task automatic run_config_after_load();
@@ -834,49 +930,6 @@ module knn_tb;
     wait_idle(60000);
   endtask
 
-  // At D 8 the merge units set the pace. Both point counts share K and D and differ only in their
-  // pass counts, so fixed costs such as the read-out drop out of the difference of their block times.
-  task automatic run_selector_pace();
-    int counts [2] = '{256, 768};
-    int blocks = 5;
-    int k = 1;
-    int dims = 8;
-    int pass_length = 8 * ((dims + 7) / 8);
-    int step_length = 4 * COLUMNS + k;
-    int pass_limit = pass_length > step_length ? pass_length : step_length;
-    int extra_passes = block_passes(counts[1]) - block_passes(counts[0]);
-    longint block_time [2];
-    longint extra_cycles;
-    real pass_cycles;
-
-    traffic.fill_cloud(0, MAX_POINTS);
-    traffic.load_packet(0, MAX_POINTS);
-    foreach (counts[i]) begin
-      traffic.config_packet(counts[i], k, dims);
-      traffic.random_blocks(blocks);
-    end
-    wait_idle(60000);
-    if (block_start_cycles.size() != 2 * blocks) begin
-      fail($sformatf("%0d result packets began, %0d blocks sent", block_start_cycles.size(), 2 * blocks));
-      return;
-    end
-
-    foreach (counts[i]) begin
-      block_time[i] = steady_block_time(i * blocks, blocks);
-      $display("FIGURE block_cycles_n%0d %0d", counts[i], block_time[i]);
-    end
-    extra_cycles = block_time[1] - block_time[0];
-    pass_cycles = real'(extra_cycles) / extra_passes;
-    $display("FIGURE pass_cycles %0.2f", pass_cycles);
-    if (extra_cycles > longint'(pass_limit) * extra_passes) begin
-      string limit = $sformatf("max(8 x ceil(D/8), 4 x COLUMNS + K) = %0d at K %0d, D %0d, COLUMNS %0d",
-                               pass_limit, k, dims, COLUMNS);
-      string figures = $sformatf("block %0d cycles at N %0d, %0d at N %0d, %0d passes apart",
-                                 block_time[1], counts[1], block_time[0], counts[0], extra_passes);
-      fail($sformatf("a pass costs %0.2f cycles, above %s (%s)", pass_cycles, limit, figures));
-    end
-  endtask
-
   // MAIN
   initial begin
     static string test = "workload";
@@ -900,7 +953,6 @@ module knn_tb;
     else if (test == "config_after_load") run_config_after_load();
     else if (test == "held_blocks") run_held_blocks();
     else if (test == "split_load") run_split_load();
-    else if (test == "selector_pace") run_selector_pace();
     else fail($sformatf("unknown run %s", test));
 
     finish_run();

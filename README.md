@@ -103,7 +103,7 @@ beside the top's back end of run 16, 16.7 minutes (1,003 s); and on commit
 
 Other targets:
 
-* `make bench` runs the thirteen bench runs on the RTL with Verilator, and
+* `make bench` runs the twelve bench runs on the RTL with Verilator, and
   `make latency` the latency bench.
 * `make place-tile place-selector place-top` runs the flow through placement,
   and `make gds-tile gds-selector gds-top` through the GDS. Each stage writes
