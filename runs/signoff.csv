@@ -1,5 +1,8 @@
 name,figure,value
 knn_selector,bench_block_cycles,8192
+knn_selector,bench_block_cycles_n256,379
+knn_selector,bench_block_cycles_n768,955
+knn_selector,bench_pass_cycles,9
 knn_selector,cell_area_um2,4956.88
 knn_selector,core_area_um2,11568.9
 knn_selector,die_area_um2,11845.5
@@ -13,6 +16,9 @@ knn_selector,synth_cells,32139
 knn_selector,timed_endpoints,30289
 knn_selector,wire_length_um,232259
 knn_tile,bench_block_cycles,8192
+knn_tile,bench_block_cycles_n256,379
+knn_tile,bench_block_cycles_n768,955
+knn_tile,bench_pass_cycles,9
 knn_tile,cell_area_um2,3002.81
 knn_tile,core_area_um2,19232.4
 knn_tile,die_area_um2,19560.8
@@ -26,6 +32,9 @@ knn_tile,synth_cells,16333
 knn_tile,timed_endpoints,19315
 knn_tile,wire_length_um,203242
 knn_top,bench_block_cycles,8192
+knn_top,bench_block_cycles_n256,379
+knn_top,bench_block_cycles_n768,955
+knn_top,bench_pass_cycles,9
 knn_top,cell_area_um2,2445.36
 knn_top,core_area_um2,120716
 knn_top,die_area_um2,121535
