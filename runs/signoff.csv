@@ -3,18 +3,18 @@ knn_selector,bench_block_cycles,8192
 knn_selector,bench_block_cycles_n256,379
 knn_selector,bench_block_cycles_n768,955
 knn_selector,bench_pass_cycles,9
-knn_selector,cell_area_um2,4956.88
+knn_selector,cell_area_um2,5137.57
 knn_selector,core_area_um2,11568.9
 knn_selector,die_area_um2,11845.5
 knn_selector,excepted_endpoints,0
 knn_selector,exceptions,1
-knn_selector,hold_slack_ns,0.00562
+knn_selector,hold_slack_ns,0.009873
 knn_selector,period_ns,0.938
-knn_selector,power_mw,65.984
-knn_selector,setup_slack_ns,0.007493
-knn_selector,synth_cells,32139
-knn_selector,timed_endpoints,30289
-knn_selector,wire_length_um,232259
+knn_selector,power_mw,66.3583
+knn_selector,setup_slack_ns,0.011889
+knn_selector,synth_cells,32186
+knn_selector,timed_endpoints,31592
+knn_selector,wire_length_um,231747
 knn_tile,bench_block_cycles,8192
 knn_tile,bench_block_cycles_n256,379
 knn_tile,bench_block_cycles_n768,955
