@@ -194,7 +194,10 @@ buffers without sinks, the partitions are as in run 12 (``runs/14_clean_checkout
 1,948, flat timing and ``make unloaded-drivers`` alike: the clock tree stage
 now removes a clock buffer left without a load, so the six of the selector
 and the two of the top are gone, and the top has 178 dummy loads
-(``runs/16_session_route.rst``).
+(``runs/16_session_route.rst``). Run 17 counted 1,959, flat timing and
+``make unloaded-drivers`` alike: the top's tree has 184 dummy loads and the
+selector's 422, and the selector's new step logic adds one dead gate on bit 3
+of ``slot_select`` (``runs/17_selector_pace.rst``).
 
 =============================================  =====  =====  ========  =====
 kind                                           top    tiles  selector  total
@@ -236,6 +239,9 @@ The other kinds are cells that serve no function:
   ``knn_sort`` orders equal distances by it. ``knn_merge`` drops that bit
   when it registers ``key_out``, so the OA21x2 that drives it in each of the
   eight merge units serves nothing.
+* ``slot_select`` is four bits wide so that it can name 12 slots at
+  COLUMNS = 3. At COLUMNS = 2 the merge units read bits 2 to 0, and the AND2
+  that drives bit 3 in ``knn_sel_control`` serves nothing.
 * The clock tree stage splits a slow leaf net by moving the sinks that lie
   beyond half the farthest one's distance to a new buffer. When that is every
   sink of the net (8 of 8 and 10 of 10 in the selector's run 12 log), the old
