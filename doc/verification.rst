@@ -164,6 +164,7 @@ run                                    all modules     control logic   survivors
 =====================================  ==============  ==============  =========================
 bench of commit ``533e588``            29 of 30        19 of 20        19, 91
 bench of commit ``e96bf80``            29 of 30        20 of 20        19
+bench of commit ``6b5f6de`` (run 17)  29 of 30        20 of 20        19
 =====================================  ==============  ==============  =========================
 
 In both runs the tool set aside and redrew mutant 18 (a candidate SRAM's enable
@@ -229,6 +230,7 @@ bench                          tile, all    tile,        selector,    selector,
 =============================  ===========  ===========  ===========  ===========
 commit ``5bedf8b`` (run 12)    27 of 30     19 of 20     29 of 30     16 of 20
 commit ``bebb4c0``             27 of 30     19 of 20     29 of 30     17 of 20
+commit ``6b5f6de`` (run 17)    27 of 30     19 of 20     28 of 30     18 of 20
 =============================  ===========  ===========  ===========  ===========
 
 Both tile runs set aside mutants 8 (a clock gate's scan enable), 90 and 109 (a
@@ -260,6 +262,20 @@ selector 100  bit 2 of the next value of ``shift_count_q``   caught by ``second_
                                                              This is also the new check's failure on a bad input.
 selector 102  bit 1 of the next value of ``issue_column_q``  proved
               inverted after a request slot (control)
+============  =============================================  =============================================================
+
+The selector's issue and slot logic of commit ``1f627a1`` changed part of the
+selector's draw. On the bench of commit ``6b5f6de`` the selector keeps
+survivors 1, 93 and 95, the same mutants as before (95's proof is rewritten
+below for the new issue rule), and gains survivor 27, a loop in the delay line
+of the first-step flag. Numbers 100 and 102 now draw other mutants, which the
+bench catches.
+
+============  =============================================  =============================================================
+mutant        change                                         answer
+============  =============================================  =============================================================
+selector 27   bit 1 of the stage index inverted in           not caught from the runs' random start, caught from a start
+              ``land_first_q[i-1]`` (stage 1 loads stage 2)  of zeros (below)
 ============  =============================================  =============================================================
 
 At N 112 the passes set the block time, but by a small margin, so a read-out
@@ -357,6 +373,18 @@ leave the sort ahead of a step's candidates at an equal distance. The new list
 is the same, and so is the step's length, which does not depend on how many
 candidates survive.
 
+**Selector, mutant 27.** Stage 1 of the delay line that carries the first-step
+flag with each landing then loads stage 2, which loads stage 1, so stage 0
+reaches neither and ``land_first`` repeats what the two stages held at the
+start. The mutant runs start every register at a random value (Verilator seed
+1), and in them no run fails. A ``land_first`` that is high only lets every
+candidate through, which changes no list (mutant 1). From a start of zeros
+``land_first`` stays low, a block's first step meets the K-th entry that the
+previous block left, and ``ties_extremes``, ``held_blocks`` and
+``random_ready`` fail (the command of ``mutants/runs/27.log.cmd`` with
+``+verilator+rand+reset+0``). No bench from the runs' own start can tell this
+mutant from the design, so it stays a survivor.
+
 **Selector, mutant 93.** ``merge_read`` is then also high at read positions K
 and K+1, the last two cycles of every step that is not a block's first. These
 reads return entries of the current half into ``list_entry_q`` at counts
@@ -380,14 +408,13 @@ So the read-out is never held by ``merge_read``, in the design or in the
 mutant, and it samples ``list_entry_q`` only in cycles that hold its own reads.
 
 **Selector, mutant 95.** ``near_address_q`` then also loads ``far_address_q``
-at an edge at which ``issue_start`` and ``issue_slot`` are both high, and is
-otherwise unchanged. ``issue_slot`` needs ``issuing_q``, and ``issue_start``
-needs ``slots_busy_q`` low. ``issue_start`` sets both registers. ``issuing_q``
-falls after the step's third request slot, five cycles later, and
-``slots_busy_q`` only at ``slot_release``, which pulses once per step in the
-eighth cycle of its sort, after its last rows have landed. The previous step's
-pulse has already come, since it cleared ``slots_busy_q``. So
-``issue_start`` never meets ``issuing_q``, which the assertion
+at an edge at which ``step_issue`` and ``issue_slot`` are both high, and is
+otherwise unchanged. ``issue_slot`` needs ``issuing_q``, which ``step_issue``
+sets and which falls after the step's last request slot, 2 x COLUMNS + 1
+cycles later. ``step_issue`` needs ``step_open``, and so ``gap_q`` at zero,
+which the previous issue loaded with 4 x COLUMNS + K - 1 and which counts down
+one a cycle. The next issue therefore comes 4 x COLUMNS + K cycles or more after
+the previous one, when ``issuing_q`` has already fallen, which the assertion
 ``a_issue_idle`` also states, and the extra load never happens.
 
 **Selector, mutant 102.** After the first request slot of a step the column

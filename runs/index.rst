@@ -243,9 +243,19 @@ hold is unrepaired. Area is the standard-cell area of the level, macros aside.
      - 0; 0; 0
      - 0; DRC clean at every level
      - 3,005; 4,960; 2,409
+   * - 17
+     - every level
+     - selector RTL ``1f627a1``, flow ``077e73b``, bench ``6b5f6de``
+     - empty build folder; selector issues each step 9 cycles before its start (9 cycles a pass at K 1, D 8, was 20); each mode timed from clean constraints; selector's DRT-1231 retried in a new session; every level SIGNOFF PASS, every own check passing
+     - +17.6 (tile); +11.9 (selector); +8.6 (top)
+     - 0; 0; 0
+     - +10.1; +9.9; +10.0 (FF)
+     - 0; 0; 0
+     - 0; DRC clean at every level
+     - 3,005; 5,138; 2,407
 
 Records: ``01_columns.rst``, ``02_selector_fanout.rst``, ``03_placement.rst``,
 ``04_partition_back_end.rst``, ``05_selector_on_track.rst``,
-``06_first_full_pass.rst``, ``07_top_routed.rst``, ``08_partial_rebuild.rst``, ``09_budgets_and_eco.rst``, ``10_power_grid.rst``, ``11_touch_up.rst``, ``12_release.rst``, ``13_repeat.rst``, ``14_clean_checkout.rst``, ``15_eco_route.rst``, ``16_session_route.rst``. The sign-off command's main
+``06_first_full_pass.rst``, ``07_top_routed.rst``, ``08_partial_rebuild.rst``, ``09_budgets_and_eco.rst``, ``10_power_grid.rst``, ``11_touch_up.rst``, ``12_release.rst``, ``13_repeat.rst``, ``14_clean_checkout.rst``, ``15_eco_route.rst``, ``16_session_route.rst``, ``17_selector_pace.rst``. The sign-off command's main
 figures of each level are kept in ``signoff.csv``, which ``signoff run
 --record`` writes.

@@ -7,32 +7,29 @@ distance less the query's own norm. It is built in ASAP7 at 1,066 MHz (938 ps)
 as a top, `knn_top`, with two kinds of hardened partition: four distance tiles
 (`knn_tile`) and one selector (`knn_selector`), 41 SRAM macros in all.
 
-![Top after routing, run 16](runs/knn_top_final.png)
-![Tile after routing, run 16](runs/knn_tile_final.png)
-![Selector after routing, run 16](runs/knn_selector_final.png)
+![Top after routing, run 17](runs/knn_top_final.png)
+![Tile after routing, run 17](runs/knn_tile_final.png)
+![Selector after routing, run 17](runs/knn_selector_final.png)
 
 **Status: release 1.0 (run 12); every level signed off again (SIGNOFF
-PASS) in run 16, a clean-checkout build of this flow (commits `d067f8a`
-and `40ec85a`).** Run 12 rebuilt every level from an empty build folder on a
-clean checkout (`runs/12_release.rst`; release note in
-`doc/release-1.0.rst`). Run 14 did the same on commit `b0304dd`, whose flow
-keeps each partition's reset copy under its reset pin, places repeaters on
-the scan inputs, and gives the partitions' timing views input transition
-limits (`runs/14_clean_checkout.rst`). Run 16 (`runs/16_session_route.rst`)
-built every level from an empty build folder on a clean clone of
-`d067f8a`, whose ECO routes only the nets it touched, each detailed route in
-an OpenROAD session of its own, and whose clock tree stage removes buffers
-left without a load. Its top failed sign-off's port skew by 1.5 ps; commit
-`40ec85a` splits the top's slow clock tree nets, and the top alone was
-rebuilt from its clock tree in the same folder. It gave SIGNOFF PASS on the
-tile, the selector and the top, with setup +17.6, +11.6 and +19.0 ps at SS,
-hold +10.1, +10.0 and +10.1 ps at FF and static IR drop 0.37%, 0.47% and
-1.83%, and every own check that `make signoff` runs passed. Run 16 is not a
-release: three rows stay open in `signoff/pending`, the locked cell-count
-limits, the clock balance of the port registers (the clock tree is still
-the builder's, with the flow's splits), and the interface's block time at
-N 64 and D 40. The RTL, constraints and scripts of this checkout are those
-of `b0304dd`; its flow is run 16's.
+PASS) in run 17, on the selector RTL of commit `1f627a1`.** Run 12 rebuilt
+every level from an empty build folder on a clean checkout
+(`runs/12_release.rst`; release note in `doc/release-1.0.rst`), and runs 14
+and 16 did the same on later flows (`runs/14_clean_checkout.rst`,
+`runs/16_session_route.rst`). Run 17 (`runs/17_selector_pace.rst`) built
+every level from an empty build folder with the selector's new step issue,
+which completes a step every 4 x COLUMNS + K cycles (9 a pass at K 1, D 8,
+where the frozen RTL took 20), and with a flow that reads each timing mode
+from a clean constraint state. It gave SIGNOFF PASS on the tile, the
+selector and the top, with setup +17.6, +11.9 and +8.6 ps at SS, hold +10.1,
++9.9 and +10.0 ps at FF and static IR drop 0.37%, 0.47% and 1.83%, and every
+own check that `make signoff` runs passed. It is not a release: three rows
+stay open in `signoff/pending`, the locked cell-count limits, the clock
+balance of the port registers (the clock tree is still the builder's, with
+the flow's splits), and the interface's block time where the previous
+block's read-out holds back the next one. Run 17 was built in a development
+folder as the commits landed, not from a clean clone of one commit; its
+record says which commit built what.
 
 ## RTL freeze
 
@@ -45,45 +42,54 @@ Since the freeze, the commit after run 07's record holds the RTL's assertions
 off until a module's reset has been asserted on five edges in a row, in
 simulation only, because the sign-off command's gate-level runs stopped at
 cycle 0 at every level. Synthesis no longer sees three empty `always` blocks,
-which changes the tile's netlist by three buffers. Runs 09 to 15 are built
+which changes the tile's netlist by three buffers. Runs 09 to 16 are built
 from this RTL.
+
+Commit `1f627a1` changes the selector, for the report "Selector step slower
+than specified at small K" and the failing bench run that it names: a step
+took at least about 4 x COLUMNS + 12 cycles, so at K 1 and D 8 a pass cost 20
+cycles against the specification's max(8 x ceil(D/8), 4 x COLUMNS + K) = 9.
+The selector now issues each step when it can start exactly 9 cycles later
+and keeps its candidates in one slot group per column, so the next step's
+fetch runs beside the current step's sort. Run 17 is built from this RTL; the
+tile's and the top's RTL are unchanged.
 
 ## Targets and results
 
 Figures from the runs named; records are in `runs/`. Run 12, the release
 run, rebuilt every level from the RTL of commit `2652486` (with the
 simulation-only assertion guard above) with the flow of commit `79ddef7`, as
-its record says. Run 14 rebuilt every level from the same RTL with the flow
-of commit `b0304dd`, and run 16 with the flow of commits `d067f8a` and
-`40ec85a` (the top from its clock tree on the second).
+its record says. Run 17 rebuilt every level from the RTL of commit `1f627a1`
+with the flow of commit `077e73b`.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| sustained block time, N 1,024, K 32, D 64 | at most 8,192 cycles | 8,192 | bench `workload` and `falling`, commit `2652486` |
-| query broadcast, bank read to first array row | equal, at most 6 cycles | 4, 4, 4, 4 | `make latency`, commit `2652486` |
-| row fetch, request to data at the selector | at most 8 cycles | 6, 4, 4, 6 (tiles 0 to 3) | `make latency`, commit `2652486` |
-| accept-or-drop compare | one cycle | 1 | `make latency`, commit `2652486` |
-| latencies on the routed netlists | equal to the RTL's | broadcast 4, 4, 4, 4 and fetch 6, 4, 4, 6, equal | run 16, `make latency-netlist` |
-| logic cells after synthesis | about 19,000 / 21,000 / 12,000 | tile 15,632, selector 29,608, top 12,260 | run 06 |
-| die area | at most 19,575 / 11,855 / 121,600 um2 | 19,561 / 11,845 / 121,535 um2 | run 16 sign-off runs |
-| utilization at the floorplan | 54% tile, 52% selector | 54.0%, 52.0% | runs 09 to 16, `2_floorplan.area` (run 16: `make plan-checks`) |
-| SLVT share | at most 35% of cells | tile 0.6%, selector 0.8%, top 0.8% (routed) | run 16, `make plan-checks` |
-| RTL coverage by the bench | 90% of lines and branches | tile 100% of lines and branches; selector 100% and 99.2%; top bench 99.75% and 99.40% | run 16 sign-off runs |
-| mutants caught | the sign-off bars | check passes at every level: tile 27 of 30 and 19 of 20 in control logic, selector 29 of 30 and 17 of 20, top 29 of 30 and 20 of 20; the top's survivor and the partitions' eight (tile 0, 23, 28, 106; selector 1, 93, 95, 102) are proved unable to change a port or register value in `doc/verification.rst` | run 16 sign-off runs |
-| scan shift, every chain | pattern out after the chain length | all 12 chains of the three routed levels pass (lengths in `doc/integration.rst`) | run 16, `make scan-sim-routed` |
-| control outputs after reset, four-state | none unknown | 33 signals known | `make reset-x`, commit `2652486` |
-| setup at SS, extracted, mode func | no negative slack | tile +17.6 ps, selector +11.6 ps, top +19.0 ps | run 16 sign-off runs |
-| hold at FF, extracted | no negative slack | tile +10.1 ps, selector +10.0 ps, top +10.1 ps | run 16 sign-off runs |
-| clock-pin slew at TT | at most 60 ps | tile 50.8 ps, selector 59.1 ps, top 48.9 ps | run 16 sign-off runs |
-| data slew and capacitance | Liberty's and the SDC's limits | passes at every level; worst slew at SS 223.8, 237.0 and 304.6 ps against 320; every one of the 2,594 partition inputs at the top within the limit of its view, worst 201.4 ps, least margin 90.9 ps | run 16 sign-off runs; `make partition-pins` |
-| static IR drop | 2.25% top, 0.75% per partition | tile 0.37%, selector 0.47%, top 1.83% | run 16 sign-off runs |
-| router violations | none | 0 at every level | run 16 sign-off runs |
-| DRC and LVS | clean (ASAP7: no class beyond a stock block's) | both pass at every level | run 16 sign-off runs |
-| flat timing across the levels, both modes | no negative slack | func: +13.8 ps setup at SS, +10.0 ps hold at FF; shift: +10.0 ps hold at FF | run 16, `make flat-timing` |
-| south-edge pin order of the routed top | the router's order | all 417 pins in order | run 16, `make check-pin-order` |
-| bus plan of the routed top | latencies as specified; reset within 25 um of its copy, scan segments at most 100 um | 20 buses traced; broadcast 4 at every tile, fetch 6, 4, 4, 6; reset wires 4.8 to 6.3 um, longest scan segment 78.2 um | run 16, `make bus-plan` |
-| clock arrival at port registers | within the 10 ps that the port budgets allow | port registers up to 25.1 ps (tile), 35.4 ps (selector) and 37.4 ps (top) from the mean of all registers at SS, 24.7, 19.7 and 31.2 ps at FF; the top's registers facing a partition up to 26.9 ps (tile 1) from that partition's registers at SS and 20.3 ps at FF (tile 0: 4.2 and 8.3 ps); sign-off's port skew check passes at every level, the top's with 9.4 ps to spare at SS; no clock buffer swapped after routing | run 16, `make clock-report` |
-| sign-off verdict | SIGNOFF PASS | tile, selector and top PASS | run 16 |
+| sustained block time, N 1,024, K 32, D 64 | at most 8,192 cycles | 8,192 | bench `workload` and `falling`, commits `2652486` and `1f627a1` |
+| selector pace, K 1, D 8 | max(8 x ceil(D/8), 4 x COLUMNS + K) = 9 cycles a pass | 9.00 (379 and 955 cycles a block at N 256 and 768) | bench `second_cloud`, commit `6b5f6de` |
+| query broadcast, bank read to first array row | equal, at most 6 cycles | 4, 4, 4, 4 | `make latency`, commits `2652486` and `1f627a1` |
+| row fetch, request to data at the selector | at most 8 cycles | 6, 4, 4, 6 (tiles 0 to 3) | `make latency`, commits `2652486` and `1f627a1` |
+| accept-or-drop compare | one cycle | 1 | `make latency`, commits `2652486` and `1f627a1` |
+| latencies on the routed netlists | equal to the RTL's | broadcast 4, 4, 4, 4 and fetch 6, 4, 4, 6, equal | run 17, `make latency-netlist` |
+| logic cells after synthesis | about 19,000 / 21,000 / 12,000 | tile 15,632, selector 29,651, top 12,260 | run 17 (top: run 06) |
+| die area | at most 19,575 / 11,855 / 121,600 um2 | 19,561 / 11,845 / 121,535 um2 | run 17 sign-off runs |
+| utilization at the floorplan | 54% tile, 52% selector | 54.0%, 52.6% | run 17, `make plan-checks` |
+| SLVT share | at most 35% of cells | tile 0.6%, selector 0.7%, top 0.8% (routed) | run 17, `make plan-checks` |
+| RTL coverage by the bench | 90% of lines and branches | tile 100% of lines and branches; selector 100% and 99.2%; top bench 99.76% and 99.42% | run 17 sign-off runs |
+| mutants caught | the sign-off bars | check passes at every level: tile 27 of 30 and 19 of 20 in control logic, selector 28 of 30 and 18 of 20, top 29 of 30 and 20 of 20; the top's survivor and the tile's four (0, 23, 28, 106) and three of the selector's (1, 93, 95) are proved unable to change a port or register value, and the selector's survivor 27 changes none from the runs' random start and is caught from a start of zeros (`doc/verification.rst`) | run 17 sign-off runs |
+| scan shift, every chain | pattern out after the chain length | all 12 chains of the three routed levels pass (lengths in `doc/integration.rst`) | run 17, `make scan-sim-routed` |
+| control outputs after reset, four-state | none unknown | 33 signals known | `make reset-x`, commits `2652486` and `57d20e6` (CI) |
+| setup at SS, extracted, mode func | no negative slack | tile +17.6 ps, selector +11.9 ps, top +8.6 ps | run 17 sign-off runs |
+| hold at FF, extracted | no negative slack | tile +10.1 ps, selector +9.9 ps, top +10.0 ps | run 17 sign-off runs |
+| clock-pin slew at TT | at most 60 ps | tile 50.8 ps, selector 55.9 ps, top 54.1 ps | run 17 sign-off runs |
+| data slew and capacitance | Liberty's and the SDC's limits | passes at every level; worst slew at SS 223.8, 235.9 and 280.6 ps against 320; every one of the 2,594 partition inputs at the top within the limit of its view, worst 200.2 ps, least margin 90.9 ps | run 17 sign-off runs; `make partition-pins` |
+| static IR drop | 2.25% top, 0.75% per partition | tile 0.37%, selector 0.47%, top 1.83% | run 17 sign-off runs |
+| router violations | none | 0 at every level | run 17 sign-off runs |
+| DRC and LVS | clean (ASAP7: no class beyond a stock block's) | both pass at every level | run 17 sign-off runs |
+| flat timing across the levels, both modes | no negative slack | func: +8.6 ps setup at SS, +10.0 ps hold at FF; shift, read from clean constraints: +2,100.3 ps setup at SS, +10.0 ps hold at FF | run 17, `make flat-timing` |
+| south-edge pin order of the routed top | the router's order | all 417 pins in order | run 17, `make check-pin-order` |
+| bus plan of the routed top | latencies as specified; reset within 25 um of its copy, scan segments at most 100 um | 20 buses traced; broadcast 4 at every tile, fetch 6, 4, 4, 6; reset wires 4.9 to 6.3 um, longest scan segment 78.2 um | run 17, `make bus-plan` |
+| clock arrival at port registers | within the 10 ps that the port budgets allow | port registers up to 25.1 ps (tile), 14.3 ps (selector) and 26.2 ps (top) from the mean of all registers at SS, 24.7, 10.2 and 24.3 ps at FF; the top's registers facing a partition up to 34.8 ps (tile 1) from that partition's registers at SS and 25.6 ps at FF; sign-off's port skew check passes at every level, the top's with 3.7 ps to spare at SS; no clock buffer swapped after routing | run 17, `make clock-report` |
+| sign-off verdict | SIGNOFF PASS | tile, selector and top PASS | run 17 |
 
 ## Building and testing
 
@@ -136,7 +142,12 @@ Other targets:
   slew before and after the route. A level that repair
   leaves unchanged keeps its wires. The touch-up stage mends the misses left
   after that route by moving cells between SLVT, LVT and RVT, which share
-  footprint and pins, so no wire changes (run 11).
+  footprint and pins, so no wire changes (run 11). Every session that times
+  both modes, flat timing included, reads each mode from a clean constraint
+  state (`flow/mode_constraints.tcl`): `read_sdc` adds to what a session
+  holds, and the func multicycle from `scan_in[*]` stayed in force in shift
+  until commit `077e73b`. A session stops if a path exception survives the
+  switch or is in force in shift.
 * `make signoff` rebuilds every level to GDS, runs the sign-off command on
   each, the partitions first, and then the project's own checks on the
   signed-off layout: the south-edge pin order of the routed top
