@@ -183,7 +183,13 @@ Own checks
   tile 1 sit 34.8 ps from its registers at SS and 25.6 ps at FF. The row
   ``top_clock_balance`` stays open with these figures.
 * Every ``-fails`` target that CI runs passed on commit ``57d20e6``.
-  ``make flat-timing-fails`` was not run in this session.
+  ``make flat-timing-fails`` on run 17's sign-off outputs stopped on all
+  three broken inputs, the constraints copy with ``1 path exceptions are in
+  force in shift: set_multicycle_path -setup -from [list [get_ports
+  {scan_in[0]}] ...``. ``clock-report-fails``, ``bus-plan-fails``,
+  ``check-pin-order-fails``, ``latency-netlist-fails`` and
+  ``partition-pins-fails``, which need a routed build, were not run on run
+  17.
 
 What stays open
 ---------------
