@@ -188,8 +188,8 @@ Own checks
   force in shift: set_multicycle_path -setup -from [list [get_ports
   {scan_in[0]}] ...``. ``clock-report-fails``, ``bus-plan-fails``,
   ``check-pin-order-fails``, ``latency-netlist-fails`` and
-  ``partition-pins-fails``, which need a routed build, were not run on run
-  17.
+  ``partition-pins-fails`` also failed their broken inputs on run 17's build,
+  as they must.
 
 What stays open
 ---------------
