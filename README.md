@@ -105,7 +105,11 @@ default environment (`THREADS=8`) on an otherwise idle machine, `.ci/run`
 passed its 16 checks in 18.9 minutes (1,131 s); beside a full build, on
 commit `b0304dd`, it took 22.1 minutes (1,324 s), on commit `40ec85a`,
 beside the top's back end of run 16, 16.7 minutes (1,003 s); and on commit
-`e83396a` on an otherwise idle machine, 18.0 minutes (1,083 s).
+`e83396a` on an otherwise idle machine, 18.0 minutes (1,083 s). With run
+17's bench it passed its 16 checks in 21.4 minutes (1,286 s) on commit
+`57d20e6`, beside the top's back end, and in 23.3 minutes (1,399 s) on commit
+`23c6b47`, beside the own checks' broken-input runs; neither was on an idle
+machine.
 
 Other targets:
 
