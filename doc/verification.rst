@@ -424,7 +424,9 @@ COLUMNS = 2 (``far_request``, ``near_decision``, the end of issuing and
 ``land_final_q``), and 3 gives the same answers as 1. The 0 after the last slot
 reaches only ``land_final_q``, which is used together with ``land``, and
 ``land`` stays low until the next step, whose ``issue_start`` sets the column
-to 0 in both.
+to 0 in both. This proof holds for the RTL before commit ``1f627a1``. Since
+then ``land_group`` also reads the column register, and number 102 draws
+another mutant.
 
 Own checks
 ----------

@@ -44,7 +44,9 @@ Fixes
   ``make flat-timing-fails`` runs flat timing on a copy of the constraints
   that keeps the multicycle in shift, and requires the stop.
 * ``6b5f6de`` (bench). The sign-off command takes twelve bench runs at most,
-  so the pace check moved into ``second_cloud``. ``ties_extremes`` gained a
+  and with ``selector_pace`` as a thirteenth its design check failed on the
+  selector (``bench/runs: 13 runs (at most 12)``), so the pace check moved
+  into ``second_cloud``. ``ties_extremes`` gained a
   phase in which a block's whole list comes from its first step, behind a
   block whose K-th distance is below all of them.
 
@@ -125,8 +127,8 @@ Sign-off
 --------
 
 ``make -j3 handoff`` in the same folder rebuilt nothing and ran the
-sign-off command on every level, then every own check. Its first pass failed
-on the selector's record check alone: the new RTL moved the selector's cell
+sign-off command on every level, then every own check. Its first pass
+returned 2 after 50 minutes, on the selector's record check alone: the new RTL moved the selector's cell
 area to 5,137.6 um2 (4,956.9 recorded) and its timed endpoints to 31,592
 (30,289), beyond the check's 2%, and the top's levels check failed with it.
 ``signoff run signoff/knn_selector.toml --record`` then passed and rewrote
@@ -204,5 +206,9 @@ What stays open
   design is built at COLUMNS 2.
 * The selector's mutant 27 survives from the runs' random start
   (``doc/verification.rst``).
+* ``slot_select`` is four bits wide at every COLUMNS, so at COLUMNS 2 the
+  gate on its bit 3 drives nothing. The fix belongs in the RTL (a width of
+  clog2(4 x COLUMNS)) and needs another layout, so the dead gate is listed
+  in ``doc/integration.rst`` instead.
 * Run 17 was built in a development folder as the commits landed, not from
   a clean clone of one commit.
