@@ -108,8 +108,8 @@ beside the top's back end of run 16, 16.7 minutes (1,003 s); and on commit
 `e83396a` on an otherwise idle machine, 18.0 minutes (1,083 s). With run
 17's bench it passed its 16 checks in 21.4 minutes (1,286 s) on commit
 `57d20e6`, beside the top's back end, and in 23.3 minutes (1,399 s) on commit
-`23c6b47`, beside the own checks' broken-input runs; neither was on an idle
-machine.
+`23c6b47`, beside the own checks' broken-input runs; on commit `bec5e28`,
+with nothing else running, it took 22.0 minutes (1,318 s).
 
 Other targets:
 
