@@ -33,7 +33,13 @@ run                     what it drives
                         follow on the points still loaded, all with K 1 and D 8.
                         The extra passes at N 768 give the cost of a pass
                         (``FIGURE pass_cycles``), which fails above
-                        max(8 x ceil(D/8), 4 x COLUMNS + K) cycles
+                        max(8 x ceil(D/8), 4 x COLUMNS + K) cycles. A new load of
+                        1,024 points then carries six blocks at N 64, K 32, D 64
+                        and six at N 1,024, K 32, D 40, where one block's read-out
+                        holds back the next. Their steady times between first
+                        result beats fail above 635 and 5,435 cycles, the figures
+                        met before commit ``1f627a1``, so that the open item
+                        ``interface_block_time`` does not grow
 ``random_ready``        ``out_ready`` random every cycle, gaps on ``in_valid``, 21
                         blocks over 8 configurations
 ``malformed``           every row of the interface's error table, unknown types and a
@@ -55,7 +61,7 @@ run                     what it drives
 ``split_load``          a cloud in two LOAD packets, then a CONFIG and queries
 ======================  ==============================================================
 
-All twelve runs take under 3 s together after a Verilator build of 40 to
+All twelve runs take under 4 s together after a Verilator build of 40 to
 65 s with four jobs (``make bench``).
 
 Internal checks

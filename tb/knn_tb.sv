@@ -647,6 +647,42 @@ module knn_tb;
     end
   endtask
 
+  // Listed hold-back of the open item interface_block_time, where the previous block's read-out delays the
+  // next block's second step. These are the block times met before the selector change of commit 1f627a1,
+  // and the check keeps the miss from growing past them.
+  localparam int HELD_BACK_LIMIT_N64_D64 = 635;
+  localparam int HELD_BACK_LIMIT_N1024_D40 = 5435;
+
+  task automatic check_held_back_blocks();
+    int counts [2] = '{64, MAX_POINTS};
+    int dims [2] = '{64, 40};
+    longint limits [2] = '{HELD_BACK_LIMIT_N64_D64, HELD_BACK_LIMIT_N1024_D40};
+    int k = 32;
+    int blocks = 6;
+    int first = block_start_cycles.size();
+
+    traffic.fill_cloud(0, MAX_POINTS);
+    traffic.load_packet(0, MAX_POINTS);
+    foreach (counts[i]) begin
+      traffic.config_packet(counts[i], k, dims[i]);
+      traffic.random_blocks(blocks);
+    end
+    wait_idle(80000);
+    if (block_start_cycles.size() != first + 2 * blocks) begin
+      fail($sformatf("%0d result packets began, %0d blocks sent", block_start_cycles.size() - first, 2 * blocks));
+      return;
+    end
+
+    foreach (counts[i]) begin
+      longint block_time = steady_block_time(first + i * blocks, blocks);
+      $display("FIGURE block_cycles_n%0d_d%0d %0d", counts[i], dims[i], block_time);
+      if (block_time > limits[i]) begin
+        fail($sformatf("block time %0d cycles exceeds the held-back limit of %0d at N %0d, K %0d, D %0d",
+                       block_time, limits[i], counts[i], k, dims[i]));
+      end
+    end
+  endtask
+
   task automatic run_second_cloud();
     traffic.new_cloud(9, 9, 64);
     traffic.random_blocks(2);
@@ -662,6 +698,9 @@ module knn_tb;
 
     // The pace phase loads nothing, because the N 1,024 cloud still holds every index from 112 on.
     check_selector_pace();
+
+    // blocks held back by read-out
+    check_held_back_blocks();
   endtask
 
   task automatic run_random_ready();
