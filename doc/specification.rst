@@ -343,12 +343,16 @@ that the four rows of one address land in the selector's input registers in
 the same cycle. An address that holds no point below N is not requested and
 counts as landed with no candidate. ``seq_drained`` pulses when a step's last
 rows have landed. The rows of a step's column c land 8 + 2c cycles after the
-step is issued, and the merge units start it 9 cycles after the issue. A step is
-therefore issued no sooner than 4 x COLUMNS + K cycles after the previous one,
-with that step's K, and only while its list half holds no unread final list and
-is not about to receive one. The next step's fetch then overlaps the current
-step's sort and merge. The last step of a block is found from N (``seq_block_count``); the selector
-takes no pass count, which would not hold 256 passes at COLUMNS = 1.
+step is issued, and the merge units start it 9 cycles after the issue. Steps are
+issued so that each starts no sooner than 4 x COLUMNS + K cycles after the
+previous one, with that step's K, so the next step's fetch overlaps the current
+step's sort and merge. A step whose list half holds an unread final list, or is
+about to receive one, is still issued and its rows land, but it is held: it
+starts in the cycle after the read-out releases that half, or 9 cycles after its
+issue if that is later, and no further step is issued until it has started. Its
+fetch therefore overlaps the read-out. The last step of a block is found from N
+(``seq_block_count``); the selector takes no pass count, which would not hold
+256 passes at COLUMNS = 1.
 
 Merge units (``knn_merge``)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~

@@ -15,7 +15,7 @@ module knn_merge
 
   // SORT AND MERGE
   input  logic                        slot_load,
-  input  logic [3:0]                  slot_select,
+  input  logic [SLOT_BITS-1:0]        slot_select,
   input  logic                        sort_shift,
   input  logic                        sort_clear,
   input  logic                        sort_from_list_next,
@@ -44,7 +44,6 @@ module knn_merge
   localparam int ORDER_WIDTH = 2 + DIST_WIDTH;
   localparam int ENTRY_WIDTH = 1 + DIST_WIDTH + INDEX_WIDTH;
   localparam int SLOTS = TILES * COLUMNS;
-  localparam int SELECT_BITS = $clog2(SLOTS);
 
   logic [DIST_WIDTH-1:0] distance [TILES];
   logic [TILES-1:0]      survive;
@@ -125,8 +124,8 @@ module knn_merge
   );
 
   always_ff @(posedge head_clk) begin
-    head_survive_q <= slot_survive[slot_select[SELECT_BITS-1:0]];
-    head_distance_q <= slot_distance[slot_select[SELECT_BITS-1:0]];
+    head_survive_q <= slot_survive[slot_select];
+    head_distance_q <= slot_distance[slot_select];
   end
 
   // SORT AND MERGE
@@ -210,7 +209,7 @@ module knn_merge
 
   a_read_collision: assert property (@(posedge clk) rst || !reset_seen || !(merge_read && readout_read));
 
-  a_slot_select: assert property (@(posedge clk) rst || !reset_seen || !slot_load || slot_select < 4'(SLOTS));
+  a_slot_select: assert property (@(posedge clk) rst || !reset_seen || !slot_load || 5'(slot_select) < 5'(SLOTS));
 `endif
 
 endmodule

@@ -9,6 +9,7 @@ package knn_pkg;
   localparam int MAX_POINTS = 1024;
   localparam int MAX_K = 32;
   localparam int MAX_DIMS = 64;
+  localparam int SLOT_BITS = $clog2(TILES * COLUMNS);
 
   // WIDTHS
   localparam int INDEX_WIDTH = 10;

@@ -15,7 +15,7 @@ module knn_sel_control
 
   // MERGE UNITS
   output logic                   slot_load,               // load the slot head register
-  output logic [3:0]             slot_select,             // slot that the head register loads
+  output logic [SLOT_BITS-1:0]   slot_select,             // slot that the head register loads
   output logic                   sort_shift,
   output logic                   sort_clear,
   output logic                   sort_from_list_next,     // sort_from_list of the next cycle
@@ -47,12 +47,17 @@ module knn_sel_control
   localparam int START_DELAY = 9;
 
   logic [START_DELAY-1:0] issue_delay_q;
+  logic                  held_q;                   // newest step writes a reserved half and has not started
+  logic                  waiting_q;                // a held step is past its start delay
+  logic                  due;
+  logic                  start_blocked;
   logic                  issue_entry_q;            // descriptor entry of the next issue
   logic                  start_entry_q;            // descriptor entry of the next start
   logic [7:0]            entry_base_q [2];
   logic                  entry_first_q [2];
   logic                  entry_last_q [2];
   logic [K_WIDTH-1:0]    entry_k_q [2];
+  logic                  entry_held_q [2];
   logic [COUNT_BITS-1:0] gap_q;                    // cycles until the next issue may go
   logic                  issue_half_q;             // half written by the newest issued step
   logic [1:0]            reserved_q;               // half will hold or holds an unread final list
@@ -77,12 +82,14 @@ module knn_sel_control
   logic                  read_half_q;              // oldest unread final list
 
   // STEP ISSUE
-  // A step is issued only when it can start exactly START_DELAY cycles later.
-  // Issues are spaced by the previous step's length, so each start meets the
-  // previous step's end and no landing overwrites a slot group before its
-  // candidates have gone to the head register. A step whose list half holds,
-  // or will hold, an unread final list waits here.
-  assign step_open = gap_q == '0 && !reserved_q[~issue_half_q];
+  // A step starts START_DELAY cycles after its issue, when its rows have
+  // landed. Issues are spaced by the previous step's length, so each start
+  // meets the previous step's end and no landing overwrites a slot group before
+  // its candidates have gone to the head register. A step whose list half holds,
+  // or will hold, an unread final list is still issued, so that its rows land
+  // during the read-out, but it is held: its start waits for the release, and
+  // the gap count and further issues wait with it.
+  assign step_open = gap_q == '0 && !held_q;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -93,7 +100,7 @@ module knn_sel_control
       gap_q <= COUNT_BITS'(SLOTS) + COUNT_BITS'(step_k) - COUNT_BITS'(1);
       issue_half_q <= ~issue_half_q;
       issue_entry_q <= ~issue_entry_q;
-    end else if (gap_q != '0) begin
+    end else if (gap_q != '0 && !start_blocked) begin
       gap_q <= gap_q - COUNT_BITS'(1);
     end
   end
@@ -104,6 +111,7 @@ module knn_sel_control
       entry_first_q[issue_entry_q] <= step_first;
       entry_last_q[issue_entry_q] <= step_last;
       entry_k_q[issue_entry_q] <= step_k;
+      entry_held_q[issue_entry_q] <= reserved_q[~issue_half_q];
     end
   end
 
@@ -111,18 +119,29 @@ module knn_sel_control
     if (rst) begin
       issue_delay_q <= '0;
       start_entry_q <= 1'b0;
+      held_q <= 1'b0;
+      waiting_q <= 1'b0;
     end else begin
       issue_delay_q <= {issue_delay_q[START_DELAY-2:0], step_issue};
       if (start) begin
         start_entry_q <= ~start_entry_q;
       end
+      if (step_issue) begin
+        held_q <= reserved_q[~issue_half_q];
+      end else if (start && entry_held_q[start_entry_q]) begin
+        held_q <= 1'b0;
+      end
+      waiting_q <= start_blocked;
     end
   end
 
   // STEP START AND COUNT
+  // No step is issued behind a held one, so issue_half_q is its half.
   assign step_end_count = COUNT_BITS'(SLOTS) + COUNT_BITS'(active_k_q) - COUNT_BITS'(1);
   assign step_end = busy_q && count_q == step_end_count;
-  assign start = issue_delay_q[START_DELAY-1];
+  assign due = issue_delay_q[START_DELAY-1] || waiting_q;
+  assign start_blocked = due && entry_held_q[start_entry_q] && reserved_q[issue_half_q];
+  assign start = due && !start_blocked;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -151,7 +170,7 @@ module knn_sel_control
 
   // SLOT HEAD
   assign slot_load = start || (busy_q && count_q < SORT_LAST);
-  assign slot_select = start ? 4'd0 : 4'(count_q + COUNT_BITS'(1));
+  assign slot_select = start ? '0 : SLOT_BITS'(count_q + COUNT_BITS'(1));
 
   // SORT CONTROLS
   // The sort buffer is cleared while idle and in the last merge cycle, so that
@@ -227,12 +246,16 @@ module knn_sel_control
     end
   end
 
+  // A held last step reserves its half when it starts, after the release of
+  // the list that held it there.
   always_ff @(posedge clk) begin
     if (rst) begin
       reserved_q <= 2'b00;
     end else begin
       for (int h = 0; h < 2; h++) begin
-        if (step_issue && step_last && ~issue_half_q == h[0]) begin
+        if (step_issue && step_last && ~issue_half_q == h[0] && !reserved_q[h]) begin
+          reserved_q[h] <= 1'b1;
+        end else if (start && entry_held_q[start_entry_q] && entry_last_q[start_entry_q] && issue_half_q == h[0]) begin
           reserved_q[h] <= 1'b1;
         end else if (list_release && read_half_q == h[0]) begin
           reserved_q[h] <= 1'b0;

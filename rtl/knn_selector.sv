@@ -207,7 +207,7 @@ module knn_selector
 
   // MERGE CONTROL
   logic                   slot_load;
-  logic [3:0]             slot_select;
+  logic [SLOT_BITS-1:0]   slot_select;
   logic                   sort_shift;
   logic                   sort_clear;
   logic                   sort_from_list_next;

@@ -68,13 +68,7 @@ def sort_key(level, leaf, pin, cell, net):
         return "sort_key_out source bit, dropped by the merge unit (dead)"
 
 
-def slot_select(level, leaf, pin, cell, net):
-    bit = re.fullmatch(r"u_selector/slot_select\[(\d+)\]", net)
-    if bit and 2 ** int(bit.group(1)) >= sizes["TILES"] * sizes["COLUMNS"]:
-        return "slot_select bit above the slot count (dead)"
-
-
-kinds = (dummy_load, split_buffer, sram_bits, array_edge, row_valid, sort_key, slot_select)
+kinds = (dummy_load, split_buffer, sram_bits, array_edge, row_valid, sort_key)
 
 # DRIVERS
 counts = Counter()
