@@ -37,9 +37,11 @@ run                     what it drives
                         1,024 points then carries six blocks at N 64, K 32, D 64
                         and six at N 1,024, K 32, D 40, where one block's read-out
                         holds back the next. Their steady times between first
-                        result beats fail above 635 and 5,435 cycles, the figures
-                        met before commit ``1f627a1``, so that the open item
-                        ``interface_block_time`` does not grow
+                        result beats fail above the figures met before commit
+                        ``1f627a1`` at the built COLUMNS, so that the open item
+                        ``interface_block_time`` does not grow. These are 1,024
+                        and 10,240 cycles at COLUMNS 1, 635 and 5,435 at 2, and
+                        575 and 4,095 at 3, and the run fails at any other COLUMNS
 ``random_ready``        ``out_ready`` random every cycle, gaps on ``in_valid``, 21
                         blocks over 8 configurations
 ``malformed``           every row of the interface's error table, unknown types and a

@@ -648,18 +648,23 @@ module knn_tb;
   endtask
 
   // Listed hold-back of the open item interface_block_time, where the previous block's read-out delays the
-  // next block's second step. These are the block times met before the selector change of commit 1f627a1,
-  // and the check keeps the miss from growing past them.
-  localparam int HELD_BACK_LIMIT_N64_D64 = 635;
-  localparam int HELD_BACK_LIMIT_N1024_D40 = 5435;
+  // next block's second step. Row c - 1 holds the block times at N 64, D 64 and at N 1,024, D 40 that the RTL
+  // before commit 1f627a1 met at COLUMNS c, and the check keeps the miss from growing past them.
+  localparam longint HELD_BACK_LIMITS [3][2] = '{'{1024, 10240}, '{635, 5435}, '{575, 4095}};
 
   task automatic check_held_back_blocks();
     int counts [2] = '{64, MAX_POINTS};
     int dims [2] = '{64, 40};
-    longint limits [2] = '{HELD_BACK_LIMIT_N64_D64, HELD_BACK_LIMIT_N1024_D40};
+    bit has_limits = COLUMNS >= 1 && COLUMNS <= $size(HELD_BACK_LIMITS);
+    int row = has_limits ? COLUMNS - 1 : 0;
     int k = 32;
     int blocks = 6;
     int first = block_start_cycles.size();
+
+    if (!has_limits) begin
+      fail($sformatf("no held-back block time limits for COLUMNS %0d, only for 1 to %0d",
+                     COLUMNS, $size(HELD_BACK_LIMITS)));
+    end
 
     traffic.fill_cloud(0, MAX_POINTS);
     traffic.load_packet(0, MAX_POINTS);
@@ -667,7 +672,9 @@ module knn_tb;
       traffic.config_packet(counts[i], k, dims[i]);
       traffic.random_blocks(blocks);
     end
-    wait_idle(80000);
+
+    // The blocks take about 84,000 cycles at COLUMNS 1, so the wait shrinks with the column count.
+    wait_idle(160000 / COLUMNS);
     if (block_start_cycles.size() != first + 2 * blocks) begin
       fail($sformatf("%0d result packets began, %0d blocks sent", block_start_cycles.size() - first, 2 * blocks));
       return;
@@ -675,10 +682,11 @@ module knn_tb;
 
     foreach (counts[i]) begin
       longint block_time = steady_block_time(first + i * blocks, blocks);
+      longint limit = HELD_BACK_LIMITS[row][i];
       $display("FIGURE block_cycles_n%0d_d%0d %0d", counts[i], dims[i], block_time);
-      if (block_time > limits[i]) begin
-        fail($sformatf("block time %0d cycles exceeds the held-back limit of %0d at N %0d, K %0d, D %0d",
-                       block_time, limits[i], counts[i], k, dims[i]));
+      if (has_limits && block_time > limit) begin
+        fail($sformatf("held-back block time %0d cycles exceeds %0d at N %0d, K %0d, D %0d, COLUMNS %0d",
+                       block_time, limit, counts[i], k, dims[i], COLUMNS));
       end
     end
   endtask
