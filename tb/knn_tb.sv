@@ -447,7 +447,8 @@ module knn_tb;
   end
 
   // RUN CONTROL
-  longint max_cycles = 150000;
+  // A single column doubles the passes, and second_cloud then runs past 150,000 cycles.
+  longint max_cycles = COLUMNS == 1 ? 300000 : 150000;
 
   initial begin
     void'($value$plusargs("max_cycles=%d", max_cycles));
