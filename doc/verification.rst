@@ -173,12 +173,17 @@ run                                    all modules     control logic   survivors
 bench of commit ``533e588``            29 of 30        19 of 20        19, 91
 bench of commit ``e96bf80``            29 of 30        20 of 20        19
 bench of commit ``6b5f6de`` (run 17)  29 of 30        20 of 20        19
+bench of commit ``2880b48``            29 of 30        19 of 20        19, 104
 =====================================  ==============  ==============  =========================
 
-In both runs the tool set aside and redrew mutant 18 (a candidate SRAM's enable
+Up to run 17 the tool set aside and redrew mutant 18 (a candidate SRAM's enable
 stuck at 1) and mutant 104 (``stage_valid[3]`` stuck at 1 as the accumulate
 enable of PE (1, 0) in tile 1). The CI step on commit ``e96bf80``
-(``--only lock,design,bench,coverage,mutants``) gives the same figures.
+(``--only lock,design,bench,coverage,mutants``) gives the same figures. On the
+bench and RTL of commit ``2880b48`` the tool sets aside only mutant 18, and
+mutant 104 survives. We ran the tool on commit ``c3f32eb`` as well, and there
+it still set 104 aside, so the change comes with the new bench or selector RTL,
+not with the tool.
 
 ==============================================  ===========================================================
 mutant                                          answer
@@ -193,8 +198,9 @@ in ingress                                      the parser waits for a header wi
 19, clock inverted at the CLK pin of            survives, with the proof below. The rising-edge check on
 ``u_tile1.u_candidates.gen_staging[0]``         the staging word sees it in the own benches
                                                 (``make internal-checks-fails``).
-104, ``stage_valid`` stuck at 1 as a PE's       set aside by the tool. The accumulator-hold check sees
-accumulate enable                               it in the own benches (``make internal-checks-fails``).
+104, ``stage_valid`` stuck at 1 as a PE's       set aside by the tool up to run 17, and a survivor since
+accumulate enable                               commit ``2880b48``, with the proof below. The
+                                                accumulator-hold check sees it in the own benches.
 ==============================================  ===========================================================
 
 **Proof for mutant 19.** With ``~clk`` at its CLK pin, the clock gate's latch
@@ -222,6 +228,43 @@ No port and no register sampled at a rising edge ever differs, so no zero-delay
 bench at the ports can catch this mutant. In silicon the staging register would
 have half a cycle less for the SRAM's access, which is a matter of timing.
 
+**Proof for mutant 104.** The accumulator of PE (1, 0) in tile 1 then loads
+``total`` at every edge of the array clock, not only at the edges at which its
+stage (``stage_valid[3]``) holds a valid word. The extra loads come at edges at
+which another stage or the tile input register keeps the array clock enabled.
+Nothing else in the PE changes. The operand and product registers do not depend
+on the accumulator, and ``sum_q`` still loads only at ``valid && last``.
+
+The accumulator is read only through ``total``, which ignores it at a word with
+``first``. An extra load can therefore reach ``sum_q`` only if a valid word
+without ``first`` reaches stage 3 one edge after a cycle without a valid word
+there. That never happens, because a pass reaches every stage in consecutive
+cycles:
+
+* the word generator changes ``generator_valid`` only when ``word_free`` is
+  high, which with a valid word means that ``generator_dim`` equals
+  ``config_last_dim``, and the same compare marks that word last, so a pass
+  starts at dimension 0 with ``first`` and then gives one word each cycle until
+  its last word;
+* the slot delay line, the bank's read and output registers, the broadcast
+  station, the tile input register and ``stage_valid`` pass a word on at every
+  edge, with no enable and no stall, and ``in_valid``, ``out_ready`` and the
+  order of packets act only on whether a pass starts;
+* a reset can only cut a pass short, since the top's reset clears the valid
+  flags of the words in flight and the tile's reset clears the tile input
+  register and ``stage_valid`` one edge later, and the top leaves its reset
+  after the tile with an idle generator.
+
+At every valid word of a pass the mutated accumulator therefore holds the
+design's value, and ``sum_q`` takes the design's sum at the last word. The
+tool's mutated netlist passed all twelve runs from the runs' own start, from a
+start of zeros and from a second random start (``mutants/runs/104.log.cmd`` with
+``+verilator+rand+reset+0`` and ``+2``). On a scratch copy of the RTL in which
+only this PE was mutated, an unmutated accumulator beside it gave the same
+``sum_q`` in every run, including runs with 60 random resets and with 30 rounds
+of CONFIG, LOAD and QUERY back to back, and the accumulator-hold check of
+``make bench`` stopped every run at this PE. The copy is not committed.
+
 Partition mutants
 ~~~~~~~~~~~~~~~~~
 
@@ -239,6 +282,7 @@ bench                          tile, all    tile,        selector,    selector,
 commit ``5bedf8b`` (run 12)    27 of 30     19 of 20     29 of 30     16 of 20
 commit ``bebb4c0``             27 of 30     19 of 20     29 of 30     17 of 20
 commit ``6b5f6de`` (run 17)    27 of 30     19 of 20     28 of 30     18 of 20
+commit ``2880b48``             27 of 30     19 of 20     28 of 30     18 of 20
 =============================  ===========  ===========  ===========  ===========
 
 Both tile runs set aside mutants 8 (a clock gate's scan enable), 90 and 109 (a
@@ -286,6 +330,14 @@ selector 27   bit 1 of the stage index inverted in           not caught from the
               ``land_first_q[i-1]`` (stage 1 loads stage 2)  of zeros (below)
 ============  =============================================  =============================================================
 
+The held-step issue of commit ``2880b48`` renumbers the selector's draw once
+more. On the bench and RTL of that commit its survivors are 1, 25, 94 and 96,
+which are the mutants numbered 1, 27, 93 and 95 above, with the same changes at
+the same lines. Mutant 25 passes every run from the runs' random start and
+fails ``ties_extremes``, ``held_blocks`` and ``random_ready`` from a start of
+zeros, as 27 did (we ran those three with ``+verilator+rand+reset+0``). The
+proofs below are written for the RTL of ``2880b48``.
+
 At N 112 the passes set the block time, but by a small margin, so a read-out
 that is one cycle slower per beat (32 cycles a block at K 32) hands the pace to
 the selector. As a cross-check we also ran the twelve runs and eight more
@@ -298,8 +350,9 @@ The same runs show that the interface's block time does not hold everywhere
 above D 32 on the design itself. A block took 635 cycles at N 64, K 32 and
 D 64, against 8 passes of 64 cycles (512), and 5,435 cycles at N 1,024, K 32
 and D 40, against 5,120. In both the previous block's read-out holds back the
-next block's second step, and the block-time check is made at N 112 for that
-reason.
+next block's second step, and the block-time check against the passes is made
+at N 112 for that reason. ``second_cloud`` holds the two figures above as
+limits, and the selector of commit ``2880b48`` meets them exactly.
 
 **Tile, mutant 0.** The mutated compare is ``sum_address < 257``, which
 differs from the design's only at ``sum_address`` = 256. ``sum_in_range`` is
@@ -407,7 +460,8 @@ beside a step that reads:
 * the read-out reads a block's final list while its half is flagged unread, and
   no step starts that would write a half holding an unread list;
 * while the list of a block's final step F is unread, only step F + 1 can
-  start, and that is the next block's first step, which reads nothing;
+  start, and that is the next block's first step, which reads nothing (step
+  F + 2 can be issued, but it is held until the read-out releases the list);
 * the reads of step F itself end at its last count, two cycles before the
   unread flag is set;
 * the read-out of an empty block reads nothing.
@@ -421,7 +475,7 @@ otherwise unchanged. ``issue_slot`` needs ``issuing_q``, which ``step_issue``
 sets and which falls after the step's last request slot, 2 x COLUMNS + 1
 cycles later. ``step_issue`` needs ``step_open``, and so ``gap_q`` at zero,
 which the previous issue loaded with 4 x COLUMNS + K - 1 and which counts down
-one a cycle. The next issue therefore comes 4 x COLUMNS + K cycles or more after
+at most one a cycle, since it pauses while a held step waits to start. The next issue therefore comes 4 x COLUMNS + K cycles or more after
 the previous one, when ``issuing_q`` has already fallen, which the assertion
 ``a_issue_idle`` also states, and the extra load never happens.
 
