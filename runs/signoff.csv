@@ -1,7 +1,9 @@
 name,figure,value
 knn_selector,bench_block_cycles,8192
-knn_selector,bench_block_cycles_n256,379
-knn_selector,bench_block_cycles_n768,955
+knn_selector,bench_block_cycles_n1024_d40,5435
+knn_selector,bench_block_cycles_n256,371
+knn_selector,bench_block_cycles_n64_d64,635
+knn_selector,bench_block_cycles_n768,947
 knn_selector,bench_pass_cycles,9
 knn_selector,cell_area_um2,5137.57
 knn_selector,core_area_um2,11568.9
@@ -16,8 +18,10 @@ knn_selector,synth_cells,32186
 knn_selector,timed_endpoints,31592
 knn_selector,wire_length_um,231747
 knn_tile,bench_block_cycles,8192
-knn_tile,bench_block_cycles_n256,379
-knn_tile,bench_block_cycles_n768,955
+knn_tile,bench_block_cycles_n1024_d40,5435
+knn_tile,bench_block_cycles_n256,371
+knn_tile,bench_block_cycles_n64_d64,635
+knn_tile,bench_block_cycles_n768,947
 knn_tile,bench_pass_cycles,9
 knn_tile,cell_area_um2,3002.81
 knn_tile,core_area_um2,19232.4
@@ -32,8 +36,10 @@ knn_tile,synth_cells,16333
 knn_tile,timed_endpoints,19315
 knn_tile,wire_length_um,203242
 knn_top,bench_block_cycles,8192
-knn_top,bench_block_cycles_n256,379
-knn_top,bench_block_cycles_n768,955
+knn_top,bench_block_cycles_n1024_d40,5435
+knn_top,bench_block_cycles_n256,371
+knn_top,bench_block_cycles_n64_d64,635
+knn_top,bench_block_cycles_n768,947
 knn_top,bench_pass_cycles,9
 knn_top,cell_area_um2,2445.36
 knn_top,core_area_um2,120716
