@@ -39,9 +39,9 @@ Scan
   top's own logic. ASAP7's scan flop has only an inverted output, so a chain may
   invert its data. ``make scan-sim`` shifts every chain of each placed level
   and ``make scan-sim-routed`` of each routed level, and both write the table
-  below. The figures are from the placed databases of the frozen RTL, commit
-  ``2652486`` (run 06), and the routed databases of runs 11 and 12 gave the
-  same lengths and inversions, with every chain passing.
+  below. The figures are from the routed databases of run 18, in which every
+  chain passed. The selector's chains have grown with the slot groups and the
+  issue logic since the frozen RTL.
 
   =======  =======  =========  =====================
   chain    flops    inverting  through
@@ -50,10 +50,10 @@ Scan
   4, 6
   1, 3,    1,686    no         tile chain 1
   5, 7
-  8        2,922    no         selector chain 0
-  9        2,921    yes        selector chain 1
-  10       1,747    yes        top's own logic
-  11       1,746    no         top's own logic
+  8        3,049    yes        selector chain 0
+  9        3,049    yes        selector chain 1
+  10       1,749    yes        top's own logic
+  11       1,748    no         top's own logic
   =======  =======  =========  =====================
 * ``scan_en`` must be held low in functional operation.
 
@@ -194,10 +194,9 @@ buffers without sinks, the partitions are as in run 12 (``runs/14_clean_checkout
 1,948, flat timing and ``make unloaded-drivers`` alike: the clock tree stage
 now removes a clock buffer left without a load, so the six of the selector
 and the two of the top are gone, and the top has 178 dummy loads
-(``runs/16_session_route.rst``). Run 17 counted 1,959, flat timing and
-``make unloaded-drivers`` alike: the top's tree has 184 dummy loads and the
-selector's 422, and the selector's new step logic adds one dead gate on bit 3
-of ``slot_select`` (``runs/17_selector_pace.rst``).
+(``runs/16_session_route.rst``). Run 18 counted 1,952, flat timing and
+``make unloaded-drivers`` alike, of the kinds below: the top's tree has 186
+dummy loads and the selector's 414 (``runs/18_held_step.rst``).
 
 =============================================  =====  =====  ========  =====
 kind                                           top    tiles  selector  total
@@ -239,9 +238,6 @@ The other kinds are cells that serve no function:
   ``knn_sort`` orders equal distances by it. ``knn_merge`` drops that bit
   when it registers ``key_out``, so the OA21x2 that drives it in each of the
   eight merge units serves nothing.
-* ``slot_select`` is four bits wide so that it can name 12 slots at
-  COLUMNS = 3. At COLUMNS = 2 the merge units read bits 2 to 0, and the AND2
-  that drives bit 3 in ``knn_sel_control`` serves nothing.
 * The clock tree stage splits a slow leaf net by moving the sinks that lie
   beyond half the farthest one's distance to a new buffer. When that is every
   sink of the net (8 of 8 and 10 of 10 in the selector's run 12 log), the old

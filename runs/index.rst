@@ -253,9 +253,19 @@ hold is unrepaired. Area is the standard-cell area of the level, macros aside.
      - 0; 0; 0
      - 0; DRC clean at every level
      - 3,005; 5,138; 2,407
+   * - 18
+     - every level
+     - clean clone of ``60541c7`` (selector RTL ``2880b48``, flow ``077e73b``)
+     - empty build folder; a step held by the read-out starts in the cycle after the release (635 cycles a block at N 64, K 32, D 64, was 644); ``slot_select`` sized by the slot count; first sign-off pass failed the record check on new bench figures only; after ``2edda07`` every level SIGNOFF PASS, every own check passing
+     - +12.1 (tile); +5.9 (selector); +62.2 (top)
+     - 0; 0; 0
+     - +10.0; +9.7; +10.0 (FF)
+     - 0; 0; 0
+     - 0; DRC clean at every level
+     - 3,008; 5,119; 2,405
 
 Records: ``01_columns.rst``, ``02_selector_fanout.rst``, ``03_placement.rst``,
 ``04_partition_back_end.rst``, ``05_selector_on_track.rst``,
-``06_first_full_pass.rst``, ``07_top_routed.rst``, ``08_partial_rebuild.rst``, ``09_budgets_and_eco.rst``, ``10_power_grid.rst``, ``11_touch_up.rst``, ``12_release.rst``, ``13_repeat.rst``, ``14_clean_checkout.rst``, ``15_eco_route.rst``, ``16_session_route.rst``, ``17_selector_pace.rst``. The sign-off command's main
+``06_first_full_pass.rst``, ``07_top_routed.rst``, ``08_partial_rebuild.rst``, ``09_budgets_and_eco.rst``, ``10_power_grid.rst``, ``11_touch_up.rst``, ``12_release.rst``, ``13_repeat.rst``, ``14_clean_checkout.rst``, ``15_eco_route.rst``, ``16_session_route.rst``, ``17_selector_pace.rst``, ``18_held_step.rst``. The sign-off command's main
 figures of each level are kept in ``signoff.csv``, which ``signoff run
 --record`` writes.

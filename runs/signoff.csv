@@ -41,16 +41,16 @@ knn_top,bench_block_cycles_n256,371
 knn_top,bench_block_cycles_n64_d64,635
 knn_top,bench_block_cycles_n768,947
 knn_top,bench_pass_cycles,9
-knn_top,cell_area_um2,2445.36
+knn_top,cell_area_um2,2405.16
 knn_top,core_area_um2,120716
 knn_top,die_area_um2,121535
 knn_top,excepted_endpoints,24
 knn_top,exceptions,3
-knn_top,hold_slack_ns,0.010054
+knn_top,hold_slack_ns,0.010029
 knn_top,multicycles,3
 knn_top,period_ns,0.938
-knn_top,power_mw,283.173
-knn_top,setup_slack_ns,0.013547
-knn_top,synth_cells,13055
-knn_top,timed_endpoints,22271
-knn_top,wire_length_um,242741
+knn_top,power_mw,283.429
+knn_top,setup_slack_ns,0.062216
+knn_top,synth_cells,13059
+knn_top,timed_endpoints,22291
+knn_top,wire_length_um,243965

@@ -7,29 +7,28 @@ distance less the query's own norm. It is built in ASAP7 at 1,066 MHz (938 ps)
 as a top, `knn_top`, with two kinds of hardened partition: four distance tiles
 (`knn_tile`) and one selector (`knn_selector`), 41 SRAM macros in all.
 
-![Top after routing, run 17](runs/knn_top_final.png)
-![Tile after routing, run 17](runs/knn_tile_final.png)
-![Selector after routing, run 17](runs/knn_selector_final.png)
+![Top after routing, run 18](runs/knn_top_final.png)
+![Tile after routing, run 18](runs/knn_tile_final.png)
+![Selector after routing, run 18](runs/knn_selector_final.png)
 
 **Status: release 1.0 (run 12); every level signed off again (SIGNOFF
-PASS) in run 17, on the selector RTL of commit `1f627a1`.** Run 12 rebuilt
-every level from an empty build folder on a clean checkout
-(`runs/12_release.rst`; release note in `doc/release-1.0.rst`), and runs 14
-and 16 did the same on later flows (`runs/14_clean_checkout.rst`,
-`runs/16_session_route.rst`). Run 17 (`runs/17_selector_pace.rst`) built
-every level from an empty build folder with the selector's new step issue,
-which completes a step every 4 x COLUMNS + K cycles (9 a pass at K 1, D 8,
-where the frozen RTL took 20), and with a flow that reads each timing mode
-from a clean constraint state. It gave SIGNOFF PASS on the tile, the
-selector and the top, with setup +17.6, +11.9 and +8.6 ps at SS, hold +10.1,
-+9.9 and +10.0 ps at FF and static IR drop 0.37%, 0.47% and 1.83%, and every
-own check that `make signoff` runs passed. It is not a release: three rows
-stay open in `signoff/pending`, the locked cell-count limits, the clock
-balance of the port registers (the clock tree is still the builder's, with
-the flow's splits), and the interface's block time where the previous
-block's read-out holds back the next one. Run 17 was built in a development
-folder as the commits landed, not from a clean clone of one commit; its
-record says which commit built what.
+PASS) in run 18, on the selector RTL of commit `2880b48`, from a clean clone
+of one commit.** Run 12 rebuilt every level from an empty build folder on a
+clean checkout (`runs/12_release.rst`; release note in
+`doc/release-1.0.rst`). Run 18 (`runs/18_held_step.rst`) built every level
+from an empty build folder on a fresh clone of commit `60541c7` with `make
+handoff`, which runs `make signoff`. The selector now starts a step held by
+the read-out in the cycle after the release, and keeps the pace of 9 cycles a
+pass at K 1, D 8 that run 17 brought. The first sign-off pass failed only the
+record check, on the bench's new figures; after `2edda07` recorded them, the
+partitions' sign-off and the top's (`signoff run --record`) gave SIGNOFF PASS,
+with setup +12.1, +5.9 and +62.2 ps at SS for the tile, the selector and the
+top, hold +10.0, +9.7 and +10.0 ps at FF and static IR drop 0.37%, 0.47% and
+1.83%, and every own check that `make signoff` runs passed. It is not a
+release: three rows stay open in `signoff/pending`, the locked cell-count
+limits, the clock balance of the port registers (the clock tree is still the
+builder's, with the flow's splits), and the interface's block time where the
+previous block's read-out holds back the next one.
 
 ## RTL freeze
 
@@ -54,42 +53,55 @@ and keeps its candidates in one slot group per column, so the next step's
 fetch runs beside the current step's sort. Run 17 is built from this RTL; the
 tile's and the top's RTL are unchanged.
 
+Commit `2880b48` changes the selector again, for the report "Selector: a step
+held for its list half now starts 9 cycles later than before the pace change,
+and slot_select is wider than the slots" and the failing bench check that it
+names. A step whose list half still holds the previous block's unread final
+list is now issued during the read-out and held, and it starts in the cycle
+after the release, so its fetch no longer follows the wait. Blocks where the
+read-out holds back the next one take the cycles they took before `1f627a1`
+(635 at N 64, K 32, D 64), and the pace stays at 9 cycles a pass. The slot
+select is sized by the slot count, so no gate drives an unread bit. Run 18 is
+built from this RTL.
+
 ## Targets and results
 
 Figures from the runs named; records are in `runs/`. Run 12, the release
 run, rebuilt every level from the RTL of commit `2652486` (with the
 simulation-only assertion guard above) with the flow of commit `79ddef7`, as
-its record says. Run 17 rebuilt every level from the RTL of commit `1f627a1`
-with the flow of commit `077e73b`.
+its record says. Run 18 rebuilt every level from the RTL of commit `2880b48`
+and the bench of commit `60541c7`, with the flow of commit `077e73b`, whose
+flow, constraints and scripts `60541c7` still has.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| sustained block time, N 1,024, K 32, D 64 | at most 8,192 cycles | 8,192 | bench `workload` and `falling`, commits `2652486` and `1f627a1` |
-| selector pace, K 1, D 8 | max(8 x ceil(D/8), 4 x COLUMNS + K) = 9 cycles a pass | 9.00 (379 and 955 cycles a block at N 256 and 768) | bench `second_cloud`, commit `6b5f6de` |
-| query broadcast, bank read to first array row | equal, at most 6 cycles | 4, 4, 4, 4 | `make latency`, commits `2652486` and `1f627a1` |
-| row fetch, request to data at the selector | at most 8 cycles | 6, 4, 4, 6 (tiles 0 to 3) | `make latency`, commits `2652486` and `1f627a1` |
-| accept-or-drop compare | one cycle | 1 | `make latency`, commits `2652486` and `1f627a1` |
-| latencies on the routed netlists | equal to the RTL's | broadcast 4, 4, 4, 4 and fetch 6, 4, 4, 6, equal | run 17, `make latency-netlist` |
-| logic cells after synthesis | about 19,000 / 21,000 / 12,000 | tile 15,632, selector 29,651, top 12,260 | run 17 (top: run 06) |
-| die area | at most 19,575 / 11,855 / 121,600 um2 | 19,561 / 11,845 / 121,535 um2 | run 17 sign-off runs |
-| utilization at the floorplan | 54% tile, 52% selector | 54.0%, 52.6% | run 17, `make plan-checks` |
-| SLVT share | at most 35% of cells | tile 0.6%, selector 0.7%, top 0.8% (routed) | run 17, `make plan-checks` |
-| RTL coverage by the bench | 90% of lines and branches | tile 100% of lines and branches; selector 100% and 99.2%; top bench 99.76% and 99.42% | run 17 sign-off runs |
-| mutants caught | the sign-off bars | check passes at every level: tile 27 of 30 and 19 of 20 in control logic, selector 28 of 30 and 18 of 20, top 29 of 30 and 20 of 20; the top's survivor and the tile's four (0, 23, 28, 106) and three of the selector's (1, 93, 95) are proved unable to change a port or register value, and the selector's survivor 27 changes none from the runs' random start and is caught from a start of zeros (`doc/verification.rst`) | run 17 sign-off runs |
-| scan shift, every chain | pattern out after the chain length | all 12 chains of the three routed levels pass (lengths in `doc/integration.rst`) | run 17, `make scan-sim-routed` |
+| sustained block time, N 1,024, K 32, D 64 | at most 8,192 cycles | 8,192 | bench `workload` and `falling`, commits `2652486` and `2880b48` |
+| selector pace, K 1, D 8 | max(8 x ceil(D/8), 4 x COLUMNS + K) = 9 cycles a pass | 9.00 (371 and 947 cycles a block at N 256 and 768) | bench `second_cloud`, commit `2880b48` |
+| block time where the read-out holds back the next block, `out_ready` high | 512 at N 64, K 32, D 64 and 5,120 at N 1,024, K 32, D 40 (open item `interface_block_time`); the bench fails above 635 and 5,435 | 635 and 5,435 | bench `second_cloud`, commit `2880b48` |
+| query broadcast, bank read to first array row | equal, at most 6 cycles | 4, 4, 4, 4 | `make latency`, commits `2652486` and `2880b48` |
+| row fetch, request to data at the selector | at most 8 cycles | 6, 4, 4, 6 (tiles 0 to 3) | `make latency`, commits `2652486` and `2880b48` |
+| accept-or-drop compare | one cycle | 1 | `make latency`, commits `2652486` and `2880b48` |
+| latencies on the routed netlists | equal to the RTL's | broadcast 4, 4, 4, 4 and fetch 6, 4, 4, 6, equal | run 18, `make latency-netlist` |
+| logic cells after synthesis | about 19,000 / 21,000 / 12,000 | tile 15,632, selector 29,681, top 12,268 | run 18 sign-off runs |
+| die area | at most 19,575 / 11,855 / 121,600 um2 | 19,561 / 11,845 / 121,535 um2 | run 18 sign-off runs |
+| utilization at the floorplan | 54% tile, 52% selector | 54.0%, 52.6% | run 18, `make plan-checks` |
+| SLVT share | at most 35% of cells | tile 0.6%, selector 0.5%, top 0.9% (routed) | run 18, `make plan-checks` |
+| RTL coverage by the bench | 90% of lines and branches | tile 100% of lines and branches; selector 100% and 99.3%; top bench 99.76% and 99.42% | run 18 sign-off runs |
+| mutants caught | the sign-off bars | check passes at every level: tile 27 of 30 and 19 of 20 in control logic, selector 28 of 30 and 18 of 20, top 29 of 30 and 19 of 20; the top's two survivors (19, 104), the tile's four (0, 23, 28, 106) and three of the selector's (1, 94, 96) are proved unable to change a port value, and the selector's survivor 25 changes none from the runs' random start and is caught from a start of zeros (`doc/verification.rst`) | run 18 sign-off runs |
+| scan shift, every chain | pattern out after the chain length | all 12 chains of the three routed levels pass (lengths in `doc/integration.rst`) | run 18, `make scan-sim-routed` |
 | control outputs after reset, four-state | none unknown | 33 signals known | `make reset-x`, commits `2652486` and `57d20e6` (CI) |
-| setup at SS, extracted, mode func | no negative slack | tile +17.6 ps, selector +11.9 ps, top +8.6 ps | run 17 sign-off runs |
-| hold at FF, extracted | no negative slack | tile +10.1 ps, selector +9.9 ps, top +10.0 ps | run 17 sign-off runs |
-| clock-pin slew at TT | at most 60 ps | tile 50.8 ps, selector 55.9 ps, top 54.1 ps | run 17 sign-off runs |
-| data slew and capacitance | Liberty's and the SDC's limits | passes at every level; worst slew at SS 223.8, 235.9 and 280.6 ps against 320; every one of the 2,594 partition inputs at the top within the limit of its view, worst 200.2 ps, least margin 90.9 ps | run 17 sign-off runs; `make partition-pins` |
-| static IR drop | 2.25% top, 0.75% per partition | tile 0.37%, selector 0.47%, top 1.83% | run 17 sign-off runs |
-| router violations | none | 0 at every level | run 17 sign-off runs |
-| DRC and LVS | clean (ASAP7: no class beyond a stock block's) | both pass at every level | run 17 sign-off runs |
-| flat timing across the levels, both modes | no negative slack | func: +8.6 ps setup at SS, +10.0 ps hold at FF; shift, read from clean constraints: +2,100.3 ps setup at SS, +10.0 ps hold at FF | run 17, `make flat-timing` |
-| south-edge pin order of the routed top | the router's order | all 417 pins in order | run 17, `make check-pin-order` |
-| bus plan of the routed top | latencies as specified; reset within 25 um of its copy, scan segments at most 100 um | 20 buses traced; broadcast 4 at every tile, fetch 6, 4, 4, 6; reset wires 4.9 to 6.3 um, longest scan segment 78.2 um | run 17, `make bus-plan` |
-| clock arrival at port registers | within the 10 ps that the port budgets allow | port registers up to 25.1 ps (tile), 14.3 ps (selector) and 26.2 ps (top) from the mean of all registers at SS, 24.7, 10.2 and 24.3 ps at FF; the top's registers facing a partition up to 34.8 ps (tile 1) from that partition's registers at SS and 25.6 ps at FF; sign-off's port skew check passes at every level, the top's with 3.7 ps to spare at SS; no clock buffer swapped after routing | run 17, `make clock-report` |
-| sign-off verdict | SIGNOFF PASS | tile, selector and top PASS | run 17 |
+| setup at SS, extracted, mode func | no negative slack | tile +12.1 ps, selector +5.9 ps, top +62.2 ps | run 18 sign-off runs |
+| hold at FF, extracted | no negative slack | tile +10.0 ps, selector +9.7 ps, top +10.0 ps | run 18 sign-off runs |
+| clock-pin slew at TT | at most 60 ps | tile 52.6 ps, selector 52.9 ps, top 49.1 ps | run 18 sign-off runs |
+| data slew and capacitance | Liberty's and the SDC's limits | passes at every level; worst slew at SS 223.2, 236.7 and 262.2 ps against 320; every one of the 2,594 partition inputs at the top within the limit of its view, worst 180.8 ps, least margin 138.2 ps | run 18 sign-off runs; `make partition-pins` |
+| static IR drop | 2.25% top, 0.75% per partition | tile 0.37%, selector 0.47%, top 1.83% | run 18 sign-off runs |
+| router violations | none | 0 at every level | run 18 sign-off runs |
+| DRC and LVS | clean (ASAP7: no class beyond a stock block's) | both pass at every level | run 18 sign-off runs |
+| flat timing across the levels, both modes | no negative slack | func: +5.9 ps setup at SS, +9.6 ps hold at FF; shift, read from clean constraints: +2,200.4 ps setup at SS, +9.6 ps hold at FF | run 18, `make flat-timing` |
+| south-edge pin order of the routed top | the router's order | all 417 pins in order | run 18, `make check-pin-order` |
+| bus plan of the routed top | latencies as specified; reset within 25 um of its copy, scan segments at most 100 um | 20 buses traced; broadcast 4 at every tile, fetch 6, 4, 4, 6; reset wires 4.8 to 6.3 um, longest scan segment 78.2 um | run 18, `make bus-plan` |
+| clock arrival at port registers | within the 10 ps that the port budgets allow | port registers up to 24.7 ps (tile), 21.9 ps (selector) and 30.9 ps (top) from the mean of all registers at SS, 24.8, 17.3 and 27.8 ps at FF; the top's registers facing a partition up to 30.2 ps (tile 1) from that partition's registers at SS and 21.9 ps at FF; sign-off's port skew check passes at every level, the top's with 16.0 ps to spare at SS; no clock buffer swapped after routing | run 18, `make clock-report` |
+| sign-off verdict | SIGNOFF PASS | tile, selector and top PASS | run 18 |
 
 ## Building and testing
 
@@ -109,7 +121,9 @@ beside the top's back end of run 16, 16.7 minutes (1,003 s); and on commit
 17's bench it passed its 16 checks in 21.4 minutes (1,286 s) on commit
 `57d20e6`, beside the top's back end, and in 23.3 minutes (1,399 s) on commit
 `23c6b47`, beside the own checks' broken-input runs; on commit `bec5e28`,
-with nothing else running, it took 22.0 minutes (1,318 s).
+with nothing else running, it took 22.0 minutes (1,318 s). With run 18's
+bench and RTL, on commit `8e7f99f` beside the top's back end, it passed its 16
+checks in 24.1 minutes (1,445 s).
 
 Other targets:
 
