@@ -48,10 +48,10 @@ Commit `1f627a1` changes the selector, for the report "Selector step slower
 than specified at small K" and the failing bench run that it names: a step
 took at least about 4 x COLUMNS + 12 cycles, so at K 1 and D 8 a pass cost 20
 cycles against the specification's max(8 x ceil(D/8), 4 x COLUMNS + K) = 9.
-The selector now issues each step when it can start exactly 9 cycles later
-and keeps its candidates in one slot group per column, so the next step's
-fetch runs beside the current step's sort. Run 17 is built from this RTL; the
-tile's and the top's RTL are unchanged.
+That commit issues each step 9 cycles ahead of its start and keeps the
+candidates in one slot group per column, so the next step's fetch runs beside
+the current step's sort. Run 17 is built from this RTL; the tile's and the
+top's RTL are unchanged.
 
 Commit `2880b48` changes the selector again, for the report "Selector: a step
 held for its list half now starts 9 cycles later than before the pace change,
