@@ -23,7 +23,7 @@ before ``1f627a1`` met. On the RTL of ``1f627a1`` it failed::
     FIGURE block_cycles_n1024_d40 5444
     ERROR at cycle 90267: block time 5444 cycles exceeds the held-back limit of 5435 at N 1024, K 32, D 40
 
-``1b6201d`` gave the limits for each COLUMNS (1,024 and 10,240 at 1, 635 and
+``b556381`` gave the limits for each COLUMNS (1,024 and 10,240 at 1, 635 and
 5,435 at 2, 575 and 4,095 at 3, measured on the RTL of ``1f627a1^``), and
 ``60541c7`` raised the bench watchdog at COLUMNS 1, where the longer run
 needs 161,645 cycles.
