@@ -475,8 +475,9 @@ otherwise unchanged. ``issue_slot`` needs ``issuing_q``, which ``step_issue``
 sets and which falls after the step's last request slot, 2 x COLUMNS + 1
 cycles later. ``step_issue`` needs ``step_open``, and so ``gap_q`` at zero,
 which the previous issue loaded with 4 x COLUMNS + K - 1 and which counts down
-at most one a cycle, since it pauses while a held step waits to start. The next issue therefore comes 4 x COLUMNS + K cycles or more after
-the previous one, when ``issuing_q`` has already fallen, which the assertion
+at most one a cycle, since it pauses while a held step waits to start. The
+next issue therefore comes 4 x COLUMNS + K cycles or more after the previous
+one, when ``issuing_q`` has already fallen, which the assertion
 ``a_issue_idle`` also states, and the extra load never happens.
 
 **Selector, mutant 102.** After the first request slot of a step the column

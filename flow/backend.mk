@@ -98,8 +98,8 @@ bump-sources: $(BUILD)/knn_top/4_pdn.odb
 # signoff rebuilds each level to GDS, runs the sign-off command on it, the partitions first, and then the project's
 # own checks on the signed-off layout. handoff adds the views for chip integration (build/handoff).
 .PHONY: signoff handoff
-OWN_CHECKS := check-pin-order clock-report flat-timing bus-plan plan-checks scan-sim-routed latency-netlist \
-	partition-pins
+OWN_CHECKS := check-pin-order clock-report flat-timing unloaded-drivers bus-plan plan-checks scan-sim-routed \
+	latency-netlist partition-pins
 
 # A level whose verdict is neither PASS nor OPEN fails the target, as does any own check. Every check runs, so that
 # one failure does not hide another.

@@ -154,8 +154,9 @@ Own checks
 * Flat timing, each mode read from a clean constraint state: func +5.9 ps
   setup at SS and +9.6 ps hold at FF, shift +2,200.4 ps setup at SS and
   +9.6 ps hold at FF, 0 unannotated nets, 1,952 unloaded drivers.
-* ``make unloaded-drivers`` names all 1,952 without the ``slot_select``
-  kind: 1,516 clock tree dummy loads, 272 SRAM read bits above the data, 152
+* ``make unloaded-drivers``, which ``make signoff`` did not run until the
+  commit after this record and which was run by hand on this build, names all
+  1,952 without the ``slot_select`` kind: 1,516 clock tree dummy loads, 272 SRAM read bits above the data, 152
   array edge inverters, 8 sort key bits and 4 ``row_valid_q`` inverters.
 * Partition inputs: 2,594 pins, worst 180.8 ps, least margin 138.2 ps.
 * Bus plan: 20 buses, latencies as specified, reset wires 4.8 to 6.3 um,

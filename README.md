@@ -172,7 +172,8 @@ Other targets:
   signed-off layout: the south-edge pin order of the routed top
   (`make check-pin-order`), clock arrival and skew at the port registers of
   every level (`make clock-report`), flat timing across the hierarchy in both
-  modes at SS and FF (`make flat-timing`), the bus plan traced from the routed
+  modes at SS and FF (`make flat-timing`), every driver without a load
+  named by kind (`make unloaded-drivers`), the bus plan traced from the routed
   top, with the reset and scan distribution (`make bus-plan`), utilization and
   SLVT share (`make plan-checks`), the scan shift on the routed netlists
   (`make scan-sim-routed`), the latency bench on them (`make latency-netlist`)
