@@ -123,8 +123,9 @@ beside the top's back end of run 16, 16.7 minutes (1,003 s); and on commit
 `23c6b47`, beside the own checks' broken-input runs; on commit `bec5e28`,
 with nothing else running, it took 22.0 minutes (1,318 s). With run 18's
 bench and RTL, on commit `8e7f99f` beside the top's back end, it passed its 16
-checks in 24.1 minutes (1,445 s), and on commit `985382e`, with nothing
-else running, in 20.0 minutes (1,202 s).
+checks in 24.1 minutes (1,445 s), on commit `985382e`, with nothing
+else running, in 20.0 minutes (1,202 s), and on commit `ff9a5c6`, with
+nothing else running, in 17.7 minutes (1,060 s).
 
 Other targets:
 
